@@ -15,8 +15,8 @@ read_lef -library $kit/sg13g2_io/lef/sg13g2_io.lef
 read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 read_lef -library $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-# Pads, latches and clock-gate cells are instantiated where wanted and never inferred.
-set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_dl* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}
+# Pads and latches are instantiated where wanted and never inferred.
+set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_antennanp}
 set_thread_count $threads
 
 # Registers keep their names and polarity, so equivalence and the netlist-against-RTL check can pair them.
@@ -29,6 +29,12 @@ set sources [split [string trim [read [open [expr {[info exists ::env(FEG_FILES)
 read_rtl -top feg_chip [lmap source $sources {file join $root $source}]
 link_design feg_chip
 read_sdc -read_dir /opt/signoff $root/constraints/feg_func.sdc
+
+# Clock gates from register enables
+# The library has no flip-flop with an enable, so every held register otherwise costs a multiplexer
+# a bit. The gate with a scan enable is used, since every gated register sits in a scan chain and
+# the scan stage ties the gate's SCE pin to scan_en.
+set_clock_gating -cells sg13g2_slgcp_1
 
 synthesize -effort medium -stages $out/stages
 write_netlist -flat $out/feg_chip.v
