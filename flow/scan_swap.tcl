@@ -31,13 +31,44 @@ foreach inst [$block getInsts] {
     }
     [$inst findITerm SCE] connect $scan_enable_net
     incr swapped
-  } elseif {[[$inst getMaster] isSequential] && ![$inst isBlock] && ![$inst isPad]} {
+  } elseif {[[$inst getMaster] isSequential] && ![$inst isBlock] && ![$inst isPad]
+      && [[$inst getMaster] getName] ne $clock_gate_cell} {
     lappend plain_left [$inst getName]
+  }
+}
+
+# clock gates
+# Synthesis ties every gate's test enable low. In shift the gates must pass the clock whatever
+# their enables, so the test enable moves to scan_en, and a tie cell left with no load goes.
+set gates 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  set test_pin [$inst findITerm SCE]
+  set old_net [$test_pin getNet]
+  $test_pin disconnect
+  $test_pin connect $scan_enable_net
+  if {$old_net ne "NULL" && $old_net ne $scan_enable_net} {
+    lappend tie_nets $old_net
+  }
+  incr gates
+}
+set ties_removed 0
+foreach net [lsort -unique $tie_nets] {
+  set driver [$net getFirstOutput]
+  if {[llength [$net getITerms]] == 1 && $driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    incr ties_removed
   }
 }
 
 set report [open $reports_dir/scan_swap.rpt w]
 puts $report "swapped $swapped"
+puts $report "clock_gates $gates"
+puts $report "tie_nets_removed $ties_removed"
 puts $report "scan_enable [$scan_enable_net getName]"
 puts $report "falling_edge_left [llength $falling_left]"
 foreach name $falling_left {
@@ -48,5 +79,5 @@ foreach name $plain_left {
   puts $report "  $name"
 }
 close $report
-puts "Scan swap: $swapped flip-flops, [llength $falling_left] falling-edge flops and\
+puts "Scan swap: $gates clock gates on scan_en, $swapped flip-flops, [llength $falling_left] falling-edge flops and\
   [llength $plain_left] other sequential cells left as they are"

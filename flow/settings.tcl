@@ -105,6 +105,7 @@ set scan_flop_twins {
 set scan_mux_pattern u_scan_mux%d*u_cell
 set scan_in_pad_pattern u_pad_in_data%d
 set scan_enable_pad u_pad_scan_en
+set clock_gate_cell sg13g2_slgcp_1
 # No chain ends on a synchronizer register, and every synchronizer instance is named *_sync.
 set scan_no_end_patterns {*_sync.* *_sync/* *stage*}
 
