@@ -34,7 +34,8 @@ read_sdc -read_dir /opt/signoff $root/constraints/feg_func.sdc
 # The library has no flip-flop with an enable, so every held register otherwise costs a multiplexer
 # a bit. The gate with a scan enable is used, since every gated register sits in a scan chain and
 # the scan stage ties the gate's SCE pin to scan_en.
-set_clock_gating -cells sg13g2_slgcp_1
+# The output registers stay ungated, so that they and the forwarded clock hang on the same leaves.
+set_clock_gating -cells sg13g2_slgcp_1 -except {u_core.u_out_port.out_data*}
 
 synthesize -effort medium -stages $out/stages
 write_netlist -flat $out/feg_chip.v
