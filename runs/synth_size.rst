@@ -47,3 +47,31 @@ We set LEVEL_DEPTH to 12, the lowest value the plan allows, and SORT_WINDOW to 8
 Not checked here: timing beyond synthesis's own estimate, which missed only at the output pads (their 8 pF load, which the forwarded clock cancels once clocks are propagated).
 
 After the area rework of the lane, stepper and packer, the chip came to 112,577 cells (19,272 flip-flops), or 103,048 without buffers and tie cells. That is still above the sign-off size bar of 93,000 logic cells (1.5 times the specification's 62,000) and more than three times the plan's 31,000. Synthesized alone, a lane is 17,800 cells, the stepper 15,300 and the packer 6,400.
+
+Clock gating
+------------
+
+Run: synthesis of the chip at commit ``55b5387`` (RTL of ``c740b1c``), with register enables turned into the kit's scan-enabled clock gates, then ``signoff run --only size``.
+
+The library has no flip-flop with an enable, so every register that holds its value had a two-input multiplexer in front of it. Synthesis now gives each enable that several bits share a gate of its own (at most six registers behind one gate) and drops the multiplexers. The output registers (out_data) are left ungated, since the forwarded clock's inverter must hang on their clock leaves. No RTL changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells
+     - flip-flops
+     - clock gates
+     - area (um2)
+   * - without gates (``c8ca5c9``)
+     - 120,658
+     - 21,098
+     - 0
+     - 3,613,614
+   * - with gates (``55b5387``)
+     - 87,624
+     - 21,098
+     - 2,880
+     - 3,388,868
+
+The size check now passes (``synth_cells=87596``, against 1.5 times the specification's 62,000). The count is still 2.8 times the plan's 31,000, since the lanes, the stepper and the packer keep their windows and tables in flip-flops.
