@@ -73,8 +73,20 @@ early: place
 signoff-quick:
 	signoff run signoff/feg_chip.toml --only lock,design,bench --out build/signoff/quick
 
-signoff:
-	signoff run signoff/feg_chip.toml
+# Full sign-off from a clean checkout. Every stage reruns only when its inputs' content changed,
+# so this builds the chip from synthesis to GDS, with the ECO stage. The project's own checks run
+# on the placed and the final design, then the sign-off command, and last the grid check, which
+# reads the command's current files. The command's verdict is the exit status.
+FINAL_NETLIST := build/backend/results/6_final.v
+SIGNOFF_OUT := build/signoff/feg_chip
+
+signoff: place
+	$(MAKE) pnr-checks
+	$(MAKE) -f tools/backend.mk finish BACKEND_ECO=1
+	$(MAKE) xcheck
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	signoff run signoff/feg_chip.toml --out $(SIGNOFF_OUT); status=$$?; \
+	  $(MAKE) em-check EM_IR=$(SIGNOFF_OUT)/ir || status=1; exit $$status
 
 clean:
 	rm -rf build/*
