@@ -138,3 +138,7 @@ reason = "SPI register address and data, held until the other side's synchronize
 scheme = "other"
 from = ["u_core.u_core_reset_sync.chain[1]"]
 reason = "the core domain's synchronized reset clears the SPI frame logic asynchronously, since spi_sclk runs only inside a frame"
+
+# The extra rules take over an hour on this die and most of the machine's memory; a release runs without them too.
+[decks]
+extra_rules = false
