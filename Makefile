@@ -1,7 +1,7 @@
 # Fillmap edge generator: simulation, synthesis, layout and sign-off
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all test model-test units bench synth equivalence early signoff-quick signoff clean FORCE
+.PHONY: all test model-test units bench synth equivalence early signoff-quick signoff em-check clean FORCE
 
 RTL_FILES := $(shell cat rtl/files.f)
 TB_FILES := $(shell cat tb/feg_tb.f 2>/dev/null)
@@ -72,6 +72,18 @@ early: place
 
 signoff-quick:
 	signoff run signoff/feg_chip.toml --only lock,design,bench --out build/signoff/quick
+
+# grid currents against the technology's DC limits, from a sign-off run's current files
+EM_IR ?= build/signoff/feg_chip/ir
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+EM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef
+
+em-check:
+	python3 scripts/check_em.py --def build/pnr/final.def $(addprefix --lef ,$(EM_LEFS)) \
+	  --current VDD=$(EM_IR)/VDD.current.csv --current VSS=$(EM_IR)/VSS.current.csv
 
 # Full sign-off from a clean checkout. Every stage reruns only when its inputs' content changed,
 # so this builds the chip from synthesis to GDS, with the ECO stage. The project's own checks run
