@@ -21,6 +21,7 @@ set cts_max_skew 0.15
 set clock_pad_pattern u_pad_clk
 set out_clock_pad u_pad_out_clk
 set out_port_registers {u_core.u_out_port.out_data* u_core.u_out_port.out_valid*}
+set spi_miso_register {u_core.u_spi.spi_miso$_DFF_NP0_}
 # Trunk buffers of clk, from the channel between the hash banks down to the core centre, in um
 # below the spine's top edge.
 set trunk_steps {12.0 420.0 830.0}
@@ -28,6 +29,10 @@ set trunk_steps {12.0 420.0 830.0}
 # timing repair
 set setup_margin 0.0
 set hold_margin 0.1
+# Sign-off's extraction reads some nets a few percent heavier than the router's, so the repairs
+# keep a fifth of every slew and capacitance limit in hand.
+set slew_margin 20
+set cap_margin 20
 
 # routing
 # worst setup slack between registers on global routes that detailed routing starts from,

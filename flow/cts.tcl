@@ -190,6 +190,35 @@ foreach port {in_clk out_board_clk spi_sclk} {
   puts [format "cts: %s takes clk at depth %d of %d, %.0f um away" [$mux getName] $tap_depth $clk_depth \
     [expr {double($best_distance) / $dbu}]]
 }
+
+# SPI read data
+# The read data flop launches on the falling edge and drives spi_miso into the board's 8 pF. In
+# shift mode, with the SPI domain on clk at 25 MHz, that leaves it less than half a period, so
+# its clock inverter moves from its leaf to the first net below the SPI tree's root buffer.
+# Nothing in the chip captures from this flop, so only its pad path sees the earlier clock.
+set miso_register [$block findInst $spi_miso_register]
+if {$miso_register eq "NULL"} {
+  error "cts: no instance $spi_miso_register"
+}
+set miso_inverter [[[[$miso_register findITerm CLK] getNet] getFirstOutput] getInst]
+if {![string match sg13g2_inv_* [[$miso_inverter getMaster] getName]]} {
+  error "cts: $spi_miso_register is not clocked through an inverter"
+}
+set spi_first_nets [dict get [tree_levels [mux_output_net spi_sclk]] 1]
+set miso_tap [lindex $spi_first_nets 0]
+if {[llength $spi_first_nets] != 1 || [llength [$miso_tap getITerms]] > $cts_cluster_size} {
+  error "cts: the SPI tree has no single first net with room for the read data inverter"
+}
+set inverter_input [$miso_inverter findITerm A]
+set leaf [$inverter_input getNet]
+$inverter_input disconnect
+$inverter_input connect $miso_tap
+if {[llength [$leaf getITerms]] == 1} {
+  set buffer [[$leaf getFirstOutput] getInst]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $leaf
+}
+puts "cts: [$miso_inverter getName] clocked from [$miso_tap getName]"
 detailed_placement
 
 # port budgets from the built tree
@@ -199,7 +228,7 @@ estimate_parasitics -placement
 write_timing_report $reports_dir/cts_tree.rpt
 
 # repair
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -30,9 +30,11 @@ set before [cell_masters]
 
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Timing repair leaves new buffers behind, some on long scan-enable branches.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Only new and resized cells may move.
 set changed {}

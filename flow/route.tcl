@@ -26,7 +26,7 @@ write_timing_report $reports_dir/global_route.rpt
 
 # repair on global routes
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
