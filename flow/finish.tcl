@@ -1,4 +1,4 @@
-# Finishing stage: fill check, final DEF and netlist, GDS with seal ring and metal fill
+# Finishing stage: fill check, final DEF and netlist, GDS with seal ring, metal and front-end fill
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/backend_settings.tcl
@@ -51,7 +51,16 @@ exec klayout -n sg13g2 -zz -r $klayout_scripts/sealring.py \
   -rd width=$die_height -rd height=$die_width -rd input=$gds_merged -rd output=$gds_sealed \
   >@ stdout 2>@ stderr
 
-# Metal fill only: the kit's Activ and poly fill takes too long on a die this size.
-exec klayout -n sg13g2 -zz -r $klayout_scripts/filler.py -rd output_file=$gds_final -rd no_activ \
-  $gds_sealed >@ stdout 2>@ stderr
+# Fill
+# The kit's filler fills TopMetal1 and TopMetal2 only. Its Activ and poly step takes too long on a
+# die this size, and its Metal1 to Metal5 squares leave the routed core below the window density
+# minimum, so our own scripts fill those layers.
+set gds_top_fill $results_dir/6_3_top_metal_fill.gds
+set gds_metal_fill $results_dir/6_4_metal_fill.gds
+exec klayout -n sg13g2 -zz -r $klayout_scripts/filler.py -rd output_file=$gds_top_fill -rd no_activ \
+  -rd no_metal $gds_sealed >@ stdout 2>@ stderr
+exec klayout -zz -r $flow_dir/fill_metal.py -rd input=$gds_top_fill -rd output=$gds_metal_fill \
+  -rd top=$top -rd workers=4 >@ stdout 2>@ stderr
+exec klayout -zz -r $flow_dir/fill_frontend.py -rd input=$gds_metal_fill -rd output=$gds_final \
+  -rd top=$top >@ stdout 2>@ stderr
 puts "finish: wrote $gds_final"

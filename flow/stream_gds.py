@@ -23,11 +23,18 @@ options.lefdef_config.map_file = map_file
 options.lefdef_config.lef_files = lef_files.split()
 options.lefdef_config.read_lef_with_def = False
 
+
+# KLayout exits with 0 on sys.exit with a message, so the message is printed and 1 given.
+def fail(message):
+    print(f"stream: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
 layout = pya.Layout()
 layout.read(def_file, options)
 top_cell = layout.cell(top)
 if top_cell is None:
-    sys.exit(f"stream: {def_file} has no cell {top}")
+    fail(f"{def_file} has no cell {top}")
 
 # Leaf cells come from their own layouts: drop what the LEF views drew.
 for cell in layout.each_cell():
@@ -63,7 +70,7 @@ for number in PIN_LAYERS:
 print(f"stream: {copied} pin shapes of the top cell copied to the drawing layers")
 
 if errors:
-    sys.exit(f"stream: {errors} errors")
+    fail(f"{errors} errors")
 
 save = pya.SaveLayoutOptions()
 save.write_context_info = False
