@@ -3,7 +3,7 @@
 #   make -f tools/backend.mk cts          clock trees and timing repair on the placed design
 #   make -f tools/backend.mk route        global route, antennas, fill cells, detailed route
 #   make -f tools/backend.mk eco          optional repair on the routed design (BACKEND_ECO=1 uses it)
-#   make -f tools/backend.mk finish       final DEF, netlist, GDS with seal ring and metal fill, picture
+#   make -f tools/backend.mk finish       final DEF, netlist, GDS with seal ring and fill, picture
 #   make -f tools/backend.mk backend-timing   partial sign-off: slack, clocks, electrical
 #
 # Stages rerun only when the content of their inputs changes, as in pnr.mk: each keeps the
@@ -42,6 +42,7 @@ BACKEND_INPUTS_cts := $(BACKEND_COMMON) $(BACKEND_FLOW)/cts.tcl $(BACKEND_HOOKS)
 BACKEND_INPUTS_route := $(BACKEND_COMMON) $(BACKEND_FLOW)/route.tcl $(BACKEND_DIR)/cts.sums
 BACKEND_INPUTS_eco := $(BACKEND_COMMON) $(BACKEND_FLOW)/eco.tcl $(BACKEND_DIR)/route.sums
 BACKEND_INPUTS_finish := $(BACKEND_COMMON) $(BACKEND_FLOW)/finish.tcl $(BACKEND_FLOW)/stream_gds.py \
+  $(BACKEND_FLOW)/fill_metal.py $(BACKEND_FLOW)/fill_frontend.py \
   $(BACKEND_FLOW)/picture.tcl $(BACKEND_DIR)/$(if $(filter 1,$(BACKEND_ECO)),eco,route).sums
 
 .PHONY: cts route eco finish backend-timing backend-clean backend-force

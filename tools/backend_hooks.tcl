@@ -2,4 +2,5 @@
 
 # The tree builder otherwise spends skew on data paths, which would move the port registers away
 # from their clock's mean arrival.
-set cts_tool_args [list -max_skew $cts_max_skew]
+# A clock gate whose registers lie apart is copied beside each group, where the copies can be proved.
+set cts_tool_args [list -max_skew $cts_max_skew -clone_clock_gates]
