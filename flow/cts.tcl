@@ -57,6 +57,13 @@ set root_nets [list [$trunk_net getName]]
 foreach port {in_clk out_board_clk spi_sclk} {
   lappend root_nets [[mux_output_net $port] getName]
 }
+# The registers behind one clock gate share an enable, not a place, and can lie a millimetre
+# apart. Every gate's output net therefore gets a tree of its own.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    lappend root_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
 
 # The router's own options for the tree, where it has any, come from its hook file.
 set cts_tool_args {}
