@@ -28,13 +28,20 @@ proc cell_masters {} {
 }
 set before [cell_masters]
 
+# Sign-off takes the slow corner's wires at 1.12 times the nominal extraction read here, which
+# cost up to 0.16 ns of setup and 12% of slew on the first gated layout. The ECO's repairs aim
+# that much clear.
+set eco_setup_margin 0.2
+set eco_slew_margin 30
+set eco_cap_margin 30
+
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 # Timing repair leaves new buffers behind, some on long scan-enable branches.
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # Only new and resized cells may move.
 set changed {}
