@@ -76,3 +76,53 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0 (router); decks not judged
      - 120,658
      - ``signoff_full.rst``
+   * - clock gates from register enables
+     - ``55b5387``
+     - synthesis
+     - -3.63 (output pads, ideal clocks)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 87,624
+     - ``synth_size.rst``
+   * - gated netlist, placement
+     - ``55b5387``
+     - global placement
+     - -0.53 on clk; -3.83 on out_clk with ideal clocks
+     - -71.9
+     - \-
+     - \-
+     - \-
+     - 87,624
+     - ``signoff_gated.rst``
+   * - first gated layout
+     - ``096becf``
+     - GDS with seal ring, metal and front-end fill
+     - -0.046 (spi_miso, shift slow, sign-off)
+     - -0.046
+     - +0.12 (stage report)
+     - 1,574 edges over adjusted capacity, none over real
+     - 0 (router)
+     - 87,624
+     - ``signoff_gated.rst``
+   * - SPI read data tap, repair margins
+     - ``429ccbb``
+     - GDS
+     - -0.17 pulse width at ungated-tree clock pins (sign-off)
+     - \-
+     - +0.33 (stage report)
+     - 1,576 edges over adjusted capacity, none over real
+     - 0 (router)
+     - 87,624
+     - ``signoff_gated.rst``
+   * - trees behind every clock gate
+     - ``d930acb``
+     - GDS
+     - -0.075 (2 endpoints, func slow, sign-off)
+     - -0.14
+     - +0.19 (stage report)
+     - 1,446 edges over adjusted capacity, none over real
+     - 0 (router)
+     - 87,624
+     - ``signoff_gated.rst``
