@@ -55,11 +55,15 @@ The latencies are the tree builder's own, from the root net. Timed from the pads
 
 **Forwarded clock.** ``out_clk`` is driven by an inverter of the ``out_board_clk`` domain. Once the tree is built, the inverter takes its clock from a copy of the leaf buffer that clocks the nearest output register, driven from the same net. Its input is thus clocked at the same level as the output registers, and both then pass a 30 mA pad into the board's 8 pF. At sign-off, ``out_data`` meets the window around the falling edge of ``out_clk`` with 0.08 ns of setup slack at the slow corner and 1.37 ns of hold slack at the fast corner. The data lags the clock by the register's clock-to-output delay and the scan output mux, which makes the setup side the tight one.
 
+**Clock gates.** About 2,900 clock gates from synthesis are sinks of the ``clk`` tree, and each gate's output net gets a tree of its own. The registers behind a gate share an enable but not a place (the stepper's lane memory bits of one entry, for example, sit beside the lanes that read them), so an unbuffered gate output can run over a millimetre. The tree builder buffers each gated net where its registers lie apart, and balances the gated branches against the rest of the tree. It may also copy a gate beside each group of its registers, but made no copy in the final run.
+
+**SPI read data.** The flip-flop that drives ``spi_miso`` launches on the falling edge. In shift mode the SPI domain runs on ``clk`` at 25 MHz, which leaves it 20 ns minus its clock latency to reach the tester's strobe 10 ns before the next rising edge, and its pad takes over 4 ns into 8 pF. Its clock inverter is therefore moved from its leaf to the first net below the SPI tree's root buffer, about 0.5 ns earlier. No register in the chip captures from this flip-flop, so only its pad path sees the change.
+
 **SRAM clocks.** The SRAM clock pins are plain sinks of the ``clk`` tree, and they come out about 0.3 to 0.5 ns ahead of the registers. The read path gains that time, since the read data is captured by the bank read registers in the strips in front of the pin edges. The SRAM inputs keep more than 2 ns of setup slack, and hold into the SRAMs is repaired with a margin of 0.1 ns at both corners.
 
 **Test mode.** In scan shift every domain runs on ``clk`` through its mux. The mux's clk input is therefore not left on a leaf of the ``clk`` tree, where the port domains would run a whole port tree behind the core. It is moved to the ``clk`` tree net whose depth, plus the mux and the port tree below it, equals the depth of the core registers, taking the nearest such net. In this run the muxes lie 1.3 to 1.6 mm from their taps, and slew repair puts repeaters on those wires. The remaining offset is left to hold repair in the shift scenes.
 
-After the tree the constraints are read again with ``clock_tree_built`` set, so that port budgets taken with ``at_mean_arrival`` follow the tree, and the clocks are propagated. Then come slew and load repair, setup repair and hold repair with a margin of 0.1 ns. The stage checks that the scan enable reaches all 21,097 SCE pins through buffers with a fanout of 8 at most.
+After the tree the constraints are read again with ``clock_tree_built`` set, so that port budgets taken with ``at_mean_arrival`` follow the tree, and the clocks are propagated. Then come slew and load repair, setup repair and hold repair with a margin of 0.1 ns. Slew and load repair keep 20% of each limit in hand, because sign-off's extraction reads some nets a few percent heavier than the router's. The stage checks that the scan enable reaches all 21,097 SCE pins through buffers with a fanout of 8 at most.
 
 Routing
 -------
@@ -68,55 +72,49 @@ Signals use Metal1 to Metal5. The grid owns TopMetal1 and TopMetal2, and uses Me
 
 After global routing the stage times the design on the global routes, repairs it and updates the routes. Antennas are repaired with ``sg13g2_antennanp`` diodes and a ratio margin of 30%. Fill cells go into every row gap before detailed routing. Only ``sg13g2_fill_1`` to ``sg13g2_fill_8`` are used, because the decap cells break the kit's Metal1 rule M1.b. The routed design is then extracted with the kit's extraction rules and timed again.
 
-The ECO stage (``flow/eco.tcl``) is optional. It reads the routed database, times it on extracted wires, removes the fill cells and repairs slew, setup and hold. Only new and resized cells are legalized. Every net on a changed cell loses its wires, the global routes are updated and the detailed router closes them. Diodes and fill cells are then placed again.
+The ECO stage (``flow/eco.tcl``) reads the routed database, times it on extracted wires, removes the fill cells and repairs slew, setup and hold, and then slew and load once more, because timing repair can leave a weak buffer on a long scan-enable branch. Only new and resized cells are legalized. Every net on a changed cell loses its wires, the global routes are updated and the detailed router closes them. Diodes and fill cells are then placed again.
 
 Finishing
 ---------
 
-The finishing stage writes ``6_final.def`` and a flat ``6_final.v`` without the fill cells, for the scan shift simulation and the equivalence check. ``flow/stream_gds.py`` reads the DEF over the kit's LEFs in KLayout and replaces each cell with its own layout from the cell, pad, bond pad and SRAM libraries. The kit's pin purpose is datatype 2 on every metal. The stream copies the top cell's pin shapes onto the drawing datatype as well, so that the DRC deck sees the wires end on metal. The kit's ``sealring.py`` adds the seal ring in the 70 um band at the die edge, and the kit's ``filler.py`` with ``no_activ`` adds Metal1 to TopMetal2 fill inside it.
+The finishing stage writes ``6_final.def`` and a flat ``6_final.v`` without the fill cells, for the scan shift simulation and the equivalence check. ``flow/stream_gds.py`` reads the DEF over the kit's LEFs in KLayout and replaces each cell with its own layout from the cell, pad, bond pad and SRAM libraries. The kit's pin purpose is datatype 2 on every metal. The stream copies the top cell's pin shapes onto the drawing datatype as well, so that the DRC deck sees the wires end on metal. The kit's ``sealring.py`` adds the seal ring in the 70 um band at the die edge. Three fill steps follow, each into the top cell only:
 
-The kit's Activ and GatPoly fill is left out because it runs for well over half an hour on this die. Before fill the layout has 26% Activ and 11% GatPoly over the die, against the kit's minimum global densities of 35% and 15%, so the density rules AFil.g and GFil.g will fail until a front-end fill is added.
+* The kit's ``filler.py`` fills TopMetal1 and TopMetal2. Its Metal1 to Metal5 squares (1 um on a 3 um pitch) left the routed core below the kit's window minimum of 25% on Metal2 to Metal5, and its Activ and poly step does not finish on this die, so both are switched off.
+* ``flow/fill_metal.py`` fills Metal1 to Metal5 with strips along each layer's routing direction, cut to fit between the routes on the tracks, and with 3 um blocks in open areas. Every shape keeps 0.42 um from drawn metal and 0.6 um from other fill, is 1 um wide at least and 5 um at most, and covers 4 um2 at least. Fill stops at 48% in each 200 um tile, since the pad ring alone takes Metal5 near its global maximum of 60%. The script computes the global density and every 800 um window (stepped by 400 um) and writes nothing when one is outside 38 to 55% or 28 to 70%.
+* ``flow/fill_frontend.py`` fills the ring between the core and the seal ring with tiles of a 3.8 x 4.0 um Activ filler crossed by a 4.4 x 2.0 um GatPoly filler, on a 5.3 x 5.0 um pitch, clear of every cell outline by 2 um. The free area is only about 1.8 mm2, so the GatPoly filler sits across the Activ filler, which the rules allow with 0.18 um of overhang. The script fails unless Activ ends between 36% and 54% and GatPoly at 16% or more.
+
+Like the kit's filler, the metal fill also goes into free gaps inside the SRAM and pad cells. Its effect on their timing is not modelled.
 
 Results
 -------
 
-The figures below are from one run of the stages at 8 threads, with the ECO stage, on the placement with 20,280 clock sinks and the constraints as they stood in the working tree. The stage reports time all four scenes on the router's own extraction. The sign-off columns come from a partial sign-off run (slack, clocks and electrical) on the final DEF and GDS.
+The figures below are from the flow of commit ``6641c83`` at 8 threads, with the ECO stage, on the clock-gated netlist (87,624 cells, 21,098 flip-flops, 2,880 clock gates). The stage columns are the router's own timing on its own extraction. The sign-off column is from the full sign-off run on the final DEF and GDS (``runs/signoff_gated.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - scene
-     - after the tree: setup WNS / TNS (ns)
-     - after the tree: hold WNS (ns)
-     - after the ECO: setup WNS (ns)
-     - after the ECO: hold WNS (ns)
-     - sign-off: setup / hold (ns)
+     - after the tree: setup / hold WNS (ns)
+     - after the ECO: setup / hold WNS (ns)
+     - sign-off: setup / hold WNS (ns)
    * - func, slow
-     - -0.89 / -2.53
-     - +0.21
-     - -3.79
-     - +0.35
-     - -0.73 / +0.35
+     - +0.14 / +0.22
+     - +0.04 / +0.19
+     - -0.32 / +0.24
    * - func, fast
-     - +0.18 / 0
-     - +0.10
-     - -0.95
-     - +0.13
-     - +0.29 / +0.11
+     - +0.49 / +0.10
+     - +0.47 / +0.07
+     - +0.49 / +0.05
    * - shift, slow
-     - +1.13 / 0
-     - -1.34
-     - -1.45
-     - -1.00
-     - +1.75 / -0.96
+     - +1.24 / +0.22
+     - -1.20 / +0.19
+     - +1.98 / +0.24
    * - shift, fast
-     - +5.74 / 0
-     - -0.34
-     - +4.96
-     - +0.05
-     - +6.29 / +0.10
+     - +5.74 / +0.10
+     - +5.07 / +0.07
+     - +6.38 / +0.05
 
-The router's extraction puts about 1.5 pF and 3.3 kohm inside the pad pin of every input and output pad, where sign-off's extraction sees about 0.2 pF. Port paths such as ``irq`` (-3.79 ns) and ``in_ready`` therefore read far worse in the stage reports than at sign-off, where they pass. On global routes the worst path between registers had +0.67 ns. The ECO stage changed 805 cells and rerouted 1,409 nets, and took the functional TNS at the slow corner from -20.7 to -16.3 ns on the router's extraction, with no router or antenna violation.
+The router's extraction puts about 1.5 pF and 3.3 kohm inside the pad pin of every input and output pad, where sign-off's extraction sees about 0.2 pF. Port paths such as ``spi_miso`` in shift mode (-1.20 ns) therefore read far worse in the stage reports than at sign-off, where they pass. The other way round, sign-off takes the slow corner's wires at 1.12 times the nominal extraction, and a few paths between registers read worse there than in the stage reports.
 
 .. list-table::
    :header-rows: 1
@@ -124,25 +122,18 @@ The router's extraction puts about 1.5 pF and 3.3 kohm inside the pad pin of eve
    * - figure
      - value
    * - global route
-     - 42 gcell edges over the adjusted capacity, none over the real one
+     - 1,446 gcell edges over the adjusted capacity, none over the real one
    * - router violations
      - 0 after routing, 0 after the ECO
    * - antenna violations
-     - 237 on the global routes, 0 after repair and after detailed routing
+     - 14 on the global routes, 0 after repair and after detailed routing
+   * - ECO stage
+     - 3,436 cells new or resized (2,670 of them hold buffers), 6,543 nets rerouted
    * - utilization after the ECO
-     - 55% (3,224,367 um2 with the SRAMs)
-   * - mean clock arrival at sign-off, slow / fast
-     - ``clk`` 2.47 / 1.04 ns, ``in_clk`` 1.55 / 0.67 ns, ``out_board_clk`` 1.57 / 0.67 ns, ``spi_sclk`` 1.62 / 0.69 ns
-   * - largest clock skew, port register offset and clock slew at sign-off
-     - 0.70 ns, 0.67 ns (shift mode, against 1.2 ns), 62 ps
+     - 60% (3,277,103 um2 with the SRAMs)
    * - run time at 8 threads
-     - clock tree 4 min, routing 3 min, ECO 1 min, finishing 23 min (13 of them metal fill, 6 the picture)
+     - clock tree 4 min (17.7 GB peak, for the trees behind 2,880 gates), routing 3 min, ECO 2 min, finishing 10 min (metal fill 5, picture 2)
 
-The clocks check passes in both modes at every corner. What still fails at sign-off is at the ports:
-
-* The scan inputs ``in_data[0]`` to ``in_data[3]`` reach the first flop of their chain on its SCD pin. In functional mode these paths have the 8 ns bound from ``in_clk`` to ``clk``, which a 7 ns input delay and the pad already use up, and they miss by up to 0.73 ns. In shift mode the tester's hold window of 1.0 ns against a clock that reaches the registers 2.5 ns after its pad needs about 1 ns of delay on the same inputs, and ``in_data[2]`` to ``byte_data[2]`` misses hold by 0.96 ns. Both checks fall on the same wires, so neither can be met by the layout while the other holds.
-* ``irq``, ``in_ready`` and ``spi_miso`` drive 8 pF through 16 mA pads, beyond the pads' Liberty limits of 2.1 pF and 1.2 ns. The electrical check accepts such a load only on pad pins listed as facing the board, as the output port's pads are.
-
-Both are matters of the constraints and not of the layout. Density, DRC and LVS were not run on this layout.
+The clocks check passes in both modes at every corner, with every register clock pin under 150 ps of slew at the typical corner. The tree builder does not balance the gated branches against the rest of the ``clk`` tree, though. In the clock-tree stage's report the ``clk`` registers' latency runs from 2.34 ns (an SRAM) to 3.87 ns (a stepper register behind a gate), where the tree without gates had 133 ps of skew. Paths from a gated register to an ungated one lose that difference. At sign-off three endpoints in lane 3 miss setup at the slow corner, by up to 0.32 ns and 0.52 ns in all. Each starts at a ``slot_te`` register behind a gate, clocked at 2.86 ns, and ends at an ungated ``te_less`` register clocked at 2.23 ns, and the launching register drives 357 fF. The next steps are to balance the gated branches once the tree is built, and to let the ECO stage time the slow corner with sign-off's 1.12 times the capacitance.
 
 The layout picture is ``build/backend/final.png``. The GDS is written to ``build/gds/feg_chip.gds`` and the DEF to ``build/pnr/final.def``, where the sign-off configuration reads them.

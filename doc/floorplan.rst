@@ -25,12 +25,12 @@ The south edge carries 35 pads in the previous part's lead order, abutted at the
      - 2,659.68 um
    * - core height
      - (cell area + macro area) / 0.52 / core width, in whole 3.78 um rows
-     - 2,086.56 um (552 rows)
+     - 2,048.76 um (542 rows)
    * - die height
      - core height + 2 x 395, up to an even micron
-     - 2,880.00 um
+     - 2,842.00 um
 
-The cell area counts every flip-flop at the size of its scan twin, since the swap follows the floorplan. The synthesized netlist holds 112,577 cells, 19,272 of them flip-flops, which take 2,085,250 um2 as scan flops. With the eight SRAMs (798,364 um2) that gives a core of 5.55 mm2 at 52.0% utilization. The core is never made lower than the macro rows need, 391.34 + 480 + 191.34 um, so a netlist too small to reach that height is placed at a lower utilization.
+The cell area counts every flip-flop at the size of its scan twin, since the swap follows the floorplan. The clock-gated netlist of commit ``55b5387`` holds 87,624 cells, 21,098 of them flip-flops, and the floorplan stage gives a core of 5.45 mm2 at 51.9% utilization with the eight SRAMs (798,364 um2). The core is never made lower than the macro rows need, 391.34 + 480 + 191.34 um, so a netlist too small to reach that height is placed at a lower utilization.
 
 The core is about twice as tall as the 1,070 um first estimated for some 31,000 cells. The rows keep their places at the north edge and 200 um above the south edge, so the extra height goes to the spine.
 
@@ -127,7 +127,7 @@ The core supply enters at the six VDD and VSS pad pairs on the west, north and e
 
 Metal5 straps were first foreseen in the core grid as well. We keep them to the macro grids, because Metal5 is the top signal layer and carries the horizontal crossbar buses through the spine. The drop below shows that TopMetal1 and TopMetal2 are enough without them.
 
-For a hand estimate, 200 mW at 1.2 V spread evenly over the 5.55 mm2 core is 3.0e-8 A/um2. The TopMetal2 rows of one net form a sheet of 0.0145 x 100 / 10 = 0.145 ohm/sq, fed from the west and east sides of the ring, so the drop at the centre is about 3.0e-8 x 0.145 x 2,660^2 / 8 = 3.9 mV, and the TopMetal1 columns add a parallel path. A Metal1 rail between two columns of its net carries at most 9 uA, far below its limit of 0.44 mA, and no strap comes near its DC limit (15 and 16 mA/um on TopMetal1 and TopMetal2). The measured drop is several times larger, since the current enters at six pads a net and not along whole sides of the ring. The placement stage measures the static drop with the supply pads as sources and the pads' own current left out.
+For a hand estimate, 200 mW at 1.2 V spread evenly over the 5.45 mm2 core is 3.0e-8 A/um2. The TopMetal2 rows of one net form a sheet of 0.0145 x 100 / 10 = 0.145 ohm/sq, fed from the west and east sides of the ring, so the drop at the centre is about 3.0e-8 x 0.145 x 2,660^2 / 8 = 3.9 mV, and the TopMetal1 columns add a parallel path. A Metal1 rail between two columns of its net carries at most 9 uA, far below its limit of 0.44 mA, and no strap comes near its DC limit (15 and 16 mA/um on TopMetal1 and TopMetal2). The measured drop is several times larger, since the current enters at six pads a net and not along whole sides of the ring. The placement stage measures the static drop with the supply pads as sources and the pads' own current left out.
 
 .. list-table::
    :header-rows: 1

@@ -126,3 +126,13 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0 (router)
      - 87,624
      - ``signoff_gated.rst``
+   * - ECO margins; full sign-off
+     - ``6641c83``
+     - GDS with seal ring, metal and front-end fill; full sign-off
+     - -0.325 (3 endpoints, func slow, sign-off)
+     - -0.519
+     - +0.052 (fast, sign-off)
+     - 1,446 edges over adjusted capacity, none over real
+     - 0 (router); 0 (sign-off drc)
+     - 87,624
+     - ``signoff_gated.rst``

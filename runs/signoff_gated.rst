@@ -56,3 +56,51 @@ Sign-off ``--only slack,clocks,electrical,structure,placement,routing,antenna,eq
     FAIL  electrical   fail slew/func/slow_1p08V_125C: 3 pins over; worst rebuffer3051/A 2.545 ns (at most 2.507)
 
 Sign-off takes the slow corner's wires at 1.12 times the nominal extraction that the ECO stage times on, so the ECO's repairs met setup by 0.086 ns and slew with 20% in hand on its own figures and still missed. The ECO stage now aims 0.2 ns of setup and 30% of slew and load clear.
+
+Final layout: full sign-off
+---------------------------
+
+Run: ``signoff run signoff/feg_chip.toml -j 4`` on the chip built by the flow of ``6641c83`` (ECO stage with the wider margins), alone on the machine. The checks other than LVS ended within 115 minutes. Then ``make em-check`` on its current files, and ``make scan-shift`` on the routed netlist.
+
+::
+
+    PASS  design, size (synth_cells 87596), bench 18/18, coverage, equiv 6/6, crossings 9/9, structure, placement
+    PASS  parasitics, corners 12/12, electrical 19/19, clocks 16/16, sdc, constrained, exceptions
+    PASS  grid, antenna, macros, power, ir (VDD 7.58 mV 0.63%, VSS 6.54 mV 0.54%), gatesim 24/24
+    FAIL  slack  35 of 36: setup/func/slow_1p08V_125C -0.32488 ns, slot_te[4][2] to te_less[9][7] in lane 3; 3 of 45542 endpoints, 0.5187 ns in all
+    OPEN  routing  top_layer: 40 nets above Metal5 (the signal pads' bond pads, pending)
+    drc   no marker; only the stale pending row failed ("nothing fails under the pending row feg_chip:drc")
+    rtl   passed; only the stale pending row failed
+    PASS  mutants  26 of 30 and 16 of 20 caught; survivors 0, 12, 15, 18 (all) and 90 and three more (control), listed in runs/mutants.rst
+    lvs   not ended when this record was written (Magic's extraction of the filled die)
+
+The drc and rtl rows left ``signoff/pending`` after this run, and the slack miss took their place with its cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first gated layout
+     - final layout
+   * - setup, all scenes (sign-off)
+     - met but spi_miso in shift, -0.046 ns
+     - met but 3 endpoints at func slow, -0.325 ns
+   * - hold, all scenes (sign-off)
+     - met
+     - met, worst +0.052 ns
+   * - clock pins over 150 ps at typical
+     - 2,252 (second layout)
+     - 0
+   * - slew, capacitance, fanout misses
+     - 9
+     - 0
+   * - DRC markers
+     - density only, 5 rules (previous layout)
+     - 0
+   * - grid current, worst item against its limit
+     - 0.83 (previous layout)
+     - 0.80
+
+The setup miss comes from the clock tree. In the clock-tree stage's report the ``clk`` registers' latency runs from 2.34 ns to 3.87 ns, the late end behind clock gates, where the tree without gates had 133 ps of skew. The failing paths start at a gated ``slot_te`` register (2.86 ns at sign-off) and end at an ungated ``te_less`` register (2.23 ns). The ECO stage read them over 0.2 ns clear on its nominal extraction and left them alone. Not tried yet: balancing the gated branches after the tree is built, and timing the ECO's slow corner at sign-off's capacitance.
+
+The scan shift simulation on the routed netlist passed for all four chains, and the grid current check passed with the worst item, a Metal1 cell pin stub on VDD, at 0.80 of its limit.
