@@ -60,7 +60,7 @@ Sign-off takes the slow corner's wires at 1.12 times the nominal extraction that
 Final layout: full sign-off
 ---------------------------
 
-Run: ``signoff run signoff/feg_chip.toml -j 4`` on the chip built by the flow of ``6641c83`` (ECO stage with the wider margins), alone on the machine. The checks other than LVS ended within 115 minutes. Then ``make em-check`` on its current files, and ``make scan-shift`` on the routed netlist.
+Run: ``signoff run signoff/feg_chip.toml -j 4`` on the chip built by the flow of ``6641c83`` (ECO stage with the wider margins), alone on the machine, in 141 minutes (LVS alone took 140, most of it Magic's extraction of the filled die). Then ``make em-check`` on its current files, and ``make scan-shift`` on the routed netlist.
 
 ::
 
@@ -72,9 +72,13 @@ Run: ``signoff run signoff/feg_chip.toml -j 4`` on the chip built by the flow of
     drc   no marker; only the stale pending row failed ("nothing fails under the pending row feg_chip:drc")
     rtl   passed; only the stale pending row failed
     PASS  mutants  26 of 30 and 16 of 20 caught; survivors 0, 12, 15, 18 (all) and 90 and three more (control), listed in runs/mutants.rst
-    lvs   not ended when this record was written (Magic's extraction of the filled die)
+    lvs   no mismatch; only the stale pending row failed ("nothing fails under the pending row feg_chip:lvs")
 
-The drc and rtl rows left ``signoff/pending`` after this run, and the slack miss took their place with its cause.
+The run's verdict was SIGNOFF FAIL: besides slack, it failed rtl, drc and lvs only on their stale pending rows, which then left ``signoff/pending``, and record, since ``runs/signoff.csv`` does not exist yet (it needs a whole run with ``--record``, which did not fit in this session). The slack miss took the place of the removed rows, with its cause.
+
+::
+
+    SIGNOFF FAIL feg_chip (not signed off): 24 passed; failed: rtl, drc, lvs, slack, record; open: routing
 
 .. list-table::
    :header-rows: 1
