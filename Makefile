@@ -66,6 +66,9 @@ synth: build/synth/feg_chip.v
 build/synth/feg_chip.v: build/synth/inputs.sha
 	$(call synthesize,build/synth)
 
+# the layout stages read the netlist by its full path; on a clean checkout it is built first
+$(PNR_DIR)/floorplan.sums: build/synth/feg_chip.v
+
 # sign-off
 early: place
 	signoff run signoff/feg_chip.toml --early build/pnr/results/2_place.def --out build/signoff/early

@@ -89,3 +89,9 @@ min = 2.0
 [[goal]]
 figure = "bench_bank_access_cycles_max"
 max = 6
+
+# outline at RTL freeze: the south pad row sets the width (3,450 um), and 52% utilization
+# of the frozen netlist sets the height (2,842 um)
+[[goal]]
+figure = "die_area_um2"
+max = 9805000
