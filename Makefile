@@ -27,8 +27,8 @@ build/%/inputs.sha: FORCE
 model-test:
 	python3 model/test_model.py
 
-cases: model/make_cases.py model/feg_model.py
-	python3 model/make_cases.py tests/cases
+cases: model/make_cases.py model/feg_model.py rtl/feg_pkg.sv
+	python3 model/make_cases.py --out tests/cases
 
 # unit testbenches
 build/units/%.f: tb/unit/%.f

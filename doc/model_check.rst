@@ -226,3 +226,30 @@ Each counterexample met while the models were written should become a directed t
 **band_next with a lookup in flight.** An earlier form of the early band_go fault pulsed band_next at the first lane's band-last row end. Lane 0 still had a lookup at the crossbar, and the bank advanced its tag under it, so the stack would have been inserted under the next band's tag. The test lets lane 0 end its band with a lookup that needs many probes (a band filled to a few free slots) while the other lanes end their rows early. It expects band_next only after lane 0's row end is written, with the bank's band_next assertion enabled.
 
 **A lookup never meets the tag wrap clear.** A cover meant to show a lookup held by the clear of a tag wrap was never hit, because band_go waits until both banks are idle. This is rule 8. The test runs a page of 1,025 bands, so that the tag wraps once, and checks that no lane request waits on a busy bank except during the clear after reset.
+
+Reference model against the RTL
+-------------------------------
+
+The Python reference model (``model/feg_model.py``) is not model-checked. The top-level testbench compares the RTL with it, and two parts of the model must follow the RTL for that comparison to mean anything.
+
+The model reads LEVEL_DEPTH and SORT_WINDOW from the RTL package (``rtl/feg_pkg.sv``) when it is loaded, and stops with an error if the package holds no definition of either or more than one. It therefore predicts level overflow at the RTL's depth of 12. The levelover case fills one row with exactly LEVEL_DEPTH levels and a later row with one more, so its expected output stops after the right group only when the model and the RTL agree on the depth.
+
+The model's edge stepper merges the stepped entries with the next group's new edges ahead of the write window, as the RTL does, and not behind it. The output is the same either way, but the list order differs where the new edges' x0 order is not their xg order, and with it the groups that the shadows mark unsorted. The second page of the corner case holds such groups, and the bench's offsets run compares the RTL's SLOW_GROUPS with the model's count.
+
+Each comparison was seen to fail once, with a scratch copy of the model that was not committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrong model
+     - run
+     - result
+   * - LEVEL_DEPTH 16
+     - bench ``+test=levelover`` on the levelover case made by that model
+     - fails: the RTL overflows in group 1, "output stopped after 19 of 198 expected words"
+   * - new edges merged behind the window
+     - bench ``+test=offsets`` on the corner case made by that model
+     - fails: "corner: 6 slow groups, 7 predicted"
+   * - either of the two
+     - ``python3 model/test_model.py`` on the committed cases
+     - fails on levelover or corner, and on the unit test of the setting

@@ -9,9 +9,9 @@ assignment of the hardware.
 """
 
 import heapq
+import os
+import re
 
-SORT_WINDOW = 8
-LEVEL_DEPTH = 16
 HASH_SLOTS = 1024
 LEVEL_COUNT = 1024
 XG_BITS = 24
@@ -42,6 +42,25 @@ FINGERPRINT_SEED = 0x1F3D5B79
 
 class ModelError(Exception):
     pass
+
+
+# sizes shared with the RTL
+
+PACKAGE = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "feg_pkg.sv")
+
+
+def package_size(name, path=PACKAGE):
+    """An integer localparam of the RTL package, so the model runs at the RTL's setting."""
+    pattern = re.compile(r"^\s*localparam\s+int\s+%s\s*=\s*(\d+)\s*;" % name, re.MULTILINE)
+    with open(path) as handle:
+        found = pattern.findall(handle.read())
+    if len(found) != 1:
+        raise ModelError("%s holds %d definitions of %s" % (path, len(found), name))
+    return int(found[0])
+
+
+LEVEL_DEPTH = package_size("LEVEL_DEPTH")
+SORT_WINDOW = package_size("SORT_WINDOW")
 
 
 # input record encoders
@@ -395,8 +414,8 @@ def sort_window(items, key):
 
 
 def merge_new(stepped, new):
-    """Merge the window output with the new edges, the smaller xg first and
-    the stepped entry first on a tie."""
+    """Merge the stepped entries, in list order, with the new edges, the
+    smaller xg first and the stepped entry first on a tie."""
     merged = []
     i = 0
     j = 0
@@ -432,9 +451,9 @@ def shadows_sorted(entries, width):
 
 
 def write_list(stepped, new, width):
-    released, _ = sort_window(stepped, key=lambda entry: entry[0])
-    merged = merge_new(released, new)
-    return merged, shadows_sorted(merged, width)
+    merged = merge_new(stepped, new)
+    released, _ = sort_window(merged, key=lambda entry: entry[0])
+    return released, shadows_sorted(released, width)
 
 
 def check_xg(value):

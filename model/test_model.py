@@ -3,6 +3,7 @@
 import os
 import random
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -148,18 +149,38 @@ def test_sweep_equals_pixel_method_on_random_rows():
 
 
 def test_active_level_count():
-    levels = {n: TRANSLUCENT for n in range(20)}
-    crossings = [(10, 10, n, 1) for n in range(17)] + [(30, 30, n, -1) for n in range(17)]
+    depth = fm.LEVEL_DEPTH
+    levels = {n: TRANSLUCENT for n in range(depth + 4)}
+    crossings = [(10, 10, n, 1) for n in range(depth + 1)] + [(30, 30, n, -1) for n in range(depth + 1)]
     row = fm.sweep_row(crossings, levels, 50)
-    assert row.active_max == 17
+    assert row.active_max == depth + 1
     assert row.overflow_x == 10
-    crossings = [(10, 10, n, 1) for n in range(16)] + [(30, 30, n, -1) for n in range(16)]
+    crossings = [(10, 10, n, 1) for n in range(depth)] + [(30, 30, n, -1) for n in range(depth)]
     row = fm.sweep_row(crossings, levels, 50)
-    assert row.active_max == 16 and row.overflow_x is None
+    assert row.active_max == depth and row.overflow_x is None
     # one level leaves at 21 as the next enters: 2 held at once when loose
     crossings = [(10, 10, 1, 1), (20, 20, 1, -1), (21, 21, 2, 1), (25, 25, 2, -1)]
     row = fm.sweep_row(crossings, levels, 50)
     assert row.active_max == 1 and row.active_loose == 2
+
+
+def test_sizes_come_from_the_rtl_package():
+    text = open(fm.PACKAGE).read()
+    assert "localparam int LEVEL_DEPTH = %d;" % fm.LEVEL_DEPTH in text
+    assert "localparam int SORT_WINDOW = %d;" % fm.SORT_WINDOW in text
+    assert 12 <= fm.LEVEL_DEPTH <= 24
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "feg_pkg.sv")
+        with open(path, "w") as handle:
+            handle.write("package feg_pkg;\n  localparam int LEVEL_DEPTH = 20;\n"
+                         "  // localparam int SORT_WINDOW = 4;\nendpackage\n")
+        assert fm.package_size("LEVEL_DEPTH", path) == 20
+        for name in ("SORT_WINDOW", "HASH_SLOTS"):
+            try:
+                fm.package_size(name, path)
+            except fm.ModelError:
+                continue
+            raise AssertionError("%s read from a package without it" % name)
 
 
 # fingerprint and hash
@@ -240,6 +261,23 @@ def test_merge_ties_go_to_stepped_entry():
     stepped = [(10, "s1"), (20, "s2")]
     new = [(10, "n1"), (15, "n2")]
     assert [e[1] for e in fm.merge_new(stepped, new)] == ["s1", "n1", "n2", "s2"]
+
+
+def test_new_edges_pass_through_the_write_window():
+    # entries are (xg, slope, level, direction, offset, rows)
+    stepped = [(x * PX, 0, 1, 1, 0, 8) for x in range(110, 130)]
+    # a falling edge from row 3 comes first by x0 but last by xg
+    falling = (115 * PX, -5 * PX, 2, 1, 3, 1)
+    vertical = [(x * PX, 0, 3, 1, 0, 4) for x in range(102, 110)]
+    written, in_order = fm.write_list([], [falling] + vertical, 256)
+    assert written == vertical + [falling]
+    assert in_order is False
+    written, in_order = fm.write_list([], [falling] + vertical[:7], 256)
+    assert written == vertical[:7] + [falling] and in_order is True
+    # the window also reorders a new edge that the merge left behind stepped entries
+    written, _ = fm.write_list(stepped, [falling, vertical[0]], 256)
+    assert written.index(vertical[0]) == written.index(falling) - 7
+    assert [e[0] for e in written if e[2] == 1] == [e[0] for e in stepped]
 
 
 def page(width, height, band, levels, groups):
@@ -359,6 +397,9 @@ def test_case_files_match_model():
         assert meta[0] == len(records) and meta[1] == len(expected), name
         assert meta[2] == sum(r.crossing_count() for r in stream.results), name
         assert meta[3] == sum(g.unsorted for r in stream.results for g in r.groups), name
+        stops = [stop for r in stream.results for stop in (r.level_stop, r.hash_stop) if stop]
+        if stops:
+            assert meta[10:12] == list(min(stops)[1:]), (name, meta[10:12], min(stops))
 
 
 def main():

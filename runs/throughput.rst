@@ -36,3 +36,70 @@ Larger bands, which cut the DEF bursts at band starts in half, changed nothing (
      - 2.007
 
 The last row is the design now. It costs about 1,800 flip-flops more than the first. The margin over the target is 0.35%, which is small: a run of the sign-off command's bench check must confirm it, and a lane that is slower on some page would miss it.
+
+Dense page with shallow edges
+-----------------------------
+
+Run: top-level testbench, ``+test=workload``, seed 1, on the RTL of commit ``976981d``, with the files of case ``shallow`` in place of ``dense`` in a scratch copy of ``tests/cases``, because the testbench has no run of its own for this case yet. The case is the dense page with four of its translucent stripes turned by about one degree, two each way, so that their long sides are edges of 53 to 67 pixels a row. It stays within the limits of the dense page (0.11 spans and 0.14 output records a crossing, 58,122 crossings in the window). A second run of the same kind, with a monitor bound into the edge stepper, logged the length of every pass and gave the same figures.
+
+::
+
+   window GROUP_END 3 to 54: 58454 crossings in 58113 cycles (58122 crossings expected)
+   FIGURE crossings_per_cycle 1.006
+   FIGURE slow_groups 12
+
+The output matched the model record by record, and SLOW_GROUPS matched the model's prediction of 12 unsorted groups, group by group (3, 4, 8 to 10, 32 and 39 to 44). The rate is half the target, so this page misses the sustained rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - page
+     - crossings in the window
+     - cycles
+     - crossings a cycle
+     - slow groups
+   * - dense (``+test=workload``)
+     - 56,500
+     - 28,153
+     - 2.007
+     - 0
+   * - shallow
+     - 58,454
+     - 58,113
+     - 1.006
+     - 12
+
+Every cycle of the window went to the stepper passes of groups 4 to 54, which add up to exactly 58,113 cycles. Eleven of those groups took the unsorted path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - passes
+     - cycles
+     - cycles a pass
+   * - step pass of a sorted group
+     - 40
+     - 21,869
+     - 547
+   * - sort pass of a slow group
+     - 46
+     - 14,884
+     - 324
+   * - run pass of a slow group (one row, one lane)
+     - 33
+     - 15,272
+     - 463
+   * - step pass of a slow group (row 3 only)
+     - 11
+     - 6,088
+     - 553
+
+A slow group's last pass costs what a step pass does, so the sort and run passes are the loss: 30,156 cycles, 2,741 a slow group and 52% of the window. A sort pass copies the list at about one entry a cycle, a slow group needs four of them on average, and each run pass feeds one lane at 0.64 crossings a cycle while the other three wait. Without the sort and run passes the window would take 27,957 cycles, and at 2.0 crossings a cycle it may take 29,227. The margin of 1,270 cycles is less than half of what one slow group costs, so a single slow group in the window already misses the target.
+
+The groups are marked unsorted for two reasons, both found by replaying the stepper in the model:
+
+* The list is keyed by xg, the x at the top of the group's first row, but a falling shallow edge crosses row k between (k+1) x 59 and (k+1) x 67 pixels further left. A row of this page has a crossing about every 16 pixels, so the edge's crossing reaches the lane behind 9 to 59 larger ones, more than the seven places that the lane's window absorbs. This marks groups 3, 4, 8 to 10 and 39 to 44.
+* Stepping a rising shallow edge by four rows moves its key 258 pixels right, ahead of its neighbours in the list that the stepper reads. The merge with the next group's new edges compares each new edge with that key, so the 36 new edges of a text block at x 2,910 to 3,095 go ahead of the stepped entries behind it. The write window moves those entries up by only seven places, and one of them reaches lane 3 behind 33 larger crossings. This marks group 32.
+
+The RTL is frozen, so the page stays a known miss. The testbench has no run for it yet, so ``make bench`` does not run it. The workload test itself does not judge the rate, only sign-off's bench figure does. Only seed 1 was run.
