@@ -6,8 +6,12 @@ set mode_sdc_files [dict create func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FIL
 set fast_lib_files [list \
   $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+set typ_lib_files [list \
+  $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib]
 foreach master $sram_masters {
   lappend fast_lib_files $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+  lappend typ_lib_files $sram_dir/lib/${master}_typ_1p20V_25C.lib
 }
 set backend_threads 8
 
@@ -17,7 +21,9 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_trunk_buffer sg13g2_buf_16
-set cts_max_skew 0.15
+set cts_max_skew 0.06
+# A copy of a clock gate drives at most this many registers, within twice the cluster diameter.
+set gate_cluster_size 4
 set clock_pad_pattern u_pad_clk
 set out_clock_pad u_pad_out_clk
 set out_port_registers {u_core.u_out_port.out_data* u_core.u_out_port.out_valid*}
@@ -41,7 +47,6 @@ set route_setup_floor -0.87
 set diode_master sg13g2_antennanp
 set antenna_ratio_margin 30
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set extraction_rules $platform_dir/rcx_patterns.rules
 
 # finishing
 set gds_files [list \
@@ -56,14 +61,23 @@ foreach master $sram_masters {
 
 # Both modes at both corners, each mode from its own SDC. Behind a built tree the clocks are
 # propagated and the port budgets follow the tree.
-proc read_timing_views {} {
+# On routed wires each corner takes the parasitics that sign-off's extraction gives it, read
+# from one SPEF file a corner (spef_stem.slow.spef and so on).
+proc read_timing_views {{spef_stem ""}} {
   foreach lib [concat $::slow_lib_files $::fast_lib_files] {
     read_liberty $lib
   }
   read_mode_constraints
+  set spef_args [dict create slow {} fast {}]
+  if {$spef_stem ne ""} {
+    foreach corner {slow fast} {
+      read_spef -name rc_$corner $spef_stem.$corner.spef
+      dict set spef_args $corner [list -spef rc_$corner]
+    }
+  }
   foreach mode [dict keys $::mode_sdc_files] {
-    define_scene ${mode}_slow -mode $mode -liberty $::slow_lib_files
-    define_scene ${mode}_fast -mode $mode -liberty $::fast_lib_files
+    define_scene ${mode}_slow -mode $mode -liberty $::slow_lib_files {*}[dict get $spef_args slow]
+    define_scene ${mode}_fast -mode $mode -liberty $::fast_lib_files {*}[dict get $spef_args fast]
   }
 }
 

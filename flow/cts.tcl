@@ -57,13 +57,83 @@ set root_nets [list [$trunk_net getName]]
 foreach port {in_clk out_board_clk spi_sclk} {
   lappend root_nets [[mux_output_net $port] getName]
 }
+# clock gate clusters
 # The registers behind one clock gate share an enable, not a place, and can lie a millimetre
-# apart. Every gate's output net therefore gets a tree of its own.
+# apart. Each gate is copied so that every copy clocks at most a leaf cluster of registers
+# close together, and sits at their centre. The gates then are sinks of the port's tree, which
+# balances their delay against the ungated registers, and need no tree of their own.
+proc split_cluster {pins limit span} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[$pin getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= $limit && $width + $height <= $span} {
+    return [list $pins]
+  }
+  set keyed {}
+  foreach pin $pins x $xs y $ys {
+    lappend keyed [list [expr {$width >= $height ? $x : $y}] $pin]
+  }
+  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_cluster [lrange $sorted $half end] $limit $span]]
+}
+
+proc place_at_centre {inst pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set box [[$pin getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  $inst setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $inst setPlacementStatus PLACED
+}
+
+set gate_span [expr {round(2 * $cts_cluster_diameter * $dbu)}]
+set gate_copies 0
+set gates 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
-    lappend root_nets [[[$inst findITerm GCLK] getNet] getName]
+  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+    continue
+  }
+  incr gates
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set clusters [split_cluster $sinks $gate_cluster_size $gate_span]
+  place_at_centre $inst [lindex $clusters 0]
+  set index 0
+  foreach cluster [lrange $clusters 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$index]
+    foreach pin {GATE SCE CLK} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block [$gated_net getName]_copy$index]
+    [$copy findITerm GCLK] connect $copy_net
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    place_at_centre $copy $cluster
+    incr gate_copies
   }
 }
+global_connect
+detailed_placement
+puts "cts: $gates clock gates, $gate_copies copies"
 
 # The router's own options for the tree, where it has any, come from its hook file.
 set cts_tool_args {}
@@ -82,6 +152,14 @@ foreach clock_net [get_nets $root_nets] {
   set loads [llength [$net getITerms]]
   if {$loads > $cts_cluster_size + 1} {
     error "cts: [$net getName] still drives $loads pins"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    set loads [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    if {$loads > $gate_cluster_size} {
+      error "cts: [$inst getName] clocks $loads pins"
+    }
   }
 }
 
@@ -244,5 +322,6 @@ estimate_parasitics -placement
 
 check_scan_enable_tree
 write_db $results_dir/3_cts.odb
+write_def $results_dir/3_cts.def
 write_timing_report $reports_dir/cts.rpt
 report_clock_skew >> $reports_dir/cts.rpt

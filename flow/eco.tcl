@@ -8,14 +8,10 @@ set_thread_count $backend_threads
 
 read_db $results_dir/5_route.odb
 set ::clock_tree_built 1
-read_timing_views
+read_timing_views $results_dir/5_route
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results_dir/5_eco_before.spef
-read_spef $results_dir/5_eco_before.spef
 write_timing_report $reports_dir/eco_before.rpt
 
 # Cells and their masters before the edit, to find what the repair touched
@@ -28,12 +24,11 @@ proc cell_masters {} {
 }
 set before [cell_masters]
 
-# Sign-off takes the slow corner's wires at 1.12 times the nominal extraction read here, which
-# cost up to 0.16 ns of setup and 12% of slew on the first gated layout. The ECO's repairs aim
-# that much clear.
-set eco_setup_margin 0.2
-set eco_slew_margin 30
-set eco_cap_margin 30
+# The parasitics are sign-off's, so the repairs keep only the margin of the clock-tree stage, and
+# a little setup for the wires that the ECO routes anew.
+set eco_setup_margin 0.05
+set eco_slew_margin $slew_margin
+set eco_cap_margin $cap_margin
 
 remove_fillers
 global_route -start_incremental
@@ -87,9 +82,5 @@ check_placement -verbose
 detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
 check_antennas -report_file $reports_dir/eco_antenna.rpt
 write_db $results_dir/5_eco.odb
-
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results_dir/5_eco.spef
-read_spef $results_dir/5_eco.spef
-write_timing_report $reports_dir/eco.rpt
-report_design_area >> $reports_dir/eco.rpt
+write_def $results_dir/5_eco.def
+report_design_area > $reports_dir/eco_area.rpt
