@@ -1,14 +1,17 @@
 # Clock tree, routing, ECO and finishing of feg_chip, with laypnr
 #
 #   make -f tools/backend.mk cts          clock trees and timing repair on the placed design
-#   make -f tools/backend.mk route        global route, antennas, fill cells, detailed route
-#   make -f tools/backend.mk eco          optional repair on the routed design (BACKEND_ECO=1 uses it)
+#   make -f tools/backend.mk route        global route, antennas, fill cells, detailed route, then
+#                                         parasitics as sign-off extracts them and a timing report a corner
+#   make -f tools/backend.mk eco          optional repair on the routed design on those parasitics
+#                                         (BACKEND_ECO=1 uses it), extracted and reported again
 #   make -f tools/backend.mk finish       final DEF, netlist, GDS with seal ring and fill, picture
 #   make -f tools/backend.mk backend-timing   partial sign-off: slack, clocks, electrical
 #
 # Stages rerun only when the content of their inputs changes, as in pnr.mk: each keeps the
 # SHA-256 sums of its inputs in a file that is rewritten only when a sum differs.
 
+SHELL := /bin/bash
 BACKEND_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BACKEND_DIR ?= $(BACKEND_ROOT)/build/backend
 BACKEND_FLOW := $(BACKEND_ROOT)/flow
@@ -40,7 +43,7 @@ BACKEND_COMMON := $(BACKEND_FLOW)/settings.tcl $(BACKEND_FLOW)/backend_settings.
 BACKEND_INPUTS_cts := $(BACKEND_COMMON) $(BACKEND_FLOW)/cts.tcl $(BACKEND_HOOKS) $(BACKEND_SDC) $(BACKEND_SHIFT_SDC) \
   $(BACKEND_PLACED)
 BACKEND_INPUTS_route := $(BACKEND_COMMON) $(BACKEND_FLOW)/route.tcl $(BACKEND_DIR)/cts.sums
-BACKEND_INPUTS_eco := $(BACKEND_COMMON) $(BACKEND_FLOW)/eco.tcl $(BACKEND_DIR)/route.sums
+BACKEND_INPUTS_eco := $(BACKEND_COMMON) $(BACKEND_FLOW)/eco.tcl $(BACKEND_FLOW)/extract.tcl $(BACKEND_DIR)/route.sums
 BACKEND_INPUTS_finish := $(BACKEND_COMMON) $(BACKEND_FLOW)/finish.tcl $(BACKEND_FLOW)/stream_gds.py \
   $(BACKEND_FLOW)/fill_metal.py $(BACKEND_FLOW)/fill_frontend.py \
   $(BACKEND_FLOW)/picture.tcl $(BACKEND_DIR)/$(if $(filter 1,$(BACKEND_ECO)),eco,route).sums
@@ -48,7 +51,7 @@ BACKEND_INPUTS_finish := $(BACKEND_COMMON) $(BACKEND_FLOW)/finish.tcl $(BACKEND_
 .PHONY: cts route eco finish backend-timing backend-clean backend-force
 
 cts: $(BACKEND_RESULTS)/3_cts.odb
-route: $(BACKEND_RESULTS)/5_route.odb
+route: $(BACKEND_RESULTS)/5_route.slow.spef
 eco: $(BACKEND_RESULTS)/5_eco.odb
 finish: $(BACKEND_SIGNOFF_GDS)
 
@@ -61,7 +64,7 @@ $(BACKEND_DIR)/%.sums: backend-force
 # The placed design is copied in, so that a new placement run can't change it under a stage.
 $(BACKEND_DIR)/cts.sums: $(BACKEND_PLACED)
 $(BACKEND_DIR)/route.sums: $(BACKEND_RESULTS)/3_cts.odb
-$(BACKEND_DIR)/eco.sums: $(BACKEND_RESULTS)/5_route.odb
+$(BACKEND_DIR)/eco.sums: $(BACKEND_RESULTS)/5_route.slow.spef
 $(BACKEND_DIR)/finish.sums: $(BACKEND_ROUTED)
 
 define backend_stage
@@ -75,15 +78,38 @@ $(BACKEND_RESULTS)/3_cts.odb: $(BACKEND_DIR)/cts.sums
 	cp $(BACKEND_PLACED) $(BACKEND_RESULTS)/2_place.odb
 	$(call backend_stage,cts)
 	@head -2 $(BACKEND_REPORTS)/cts.rpt
+	$(call corner_reports,3_cts,cts)
 
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_DIR)/route.sums
 	$(call backend_stage,route)
 	@grep -h 'Overflow\|GRT-9010' $(BACKEND_LOGS)/route.log | tail -1
-	@head -2 $(BACKEND_REPORTS)/route.rpt
 
 $(BACKEND_RESULTS)/5_eco.odb: $(BACKEND_DIR)/eco.sums
 	$(call backend_stage,eco)
-	@head -2 $(BACKEND_REPORTS)/eco.rpt
+	$(call extract_corners,5_eco)
+	$(call corner_reports,5_eco,eco,extracted)
+
+# Parasitics of a routed stage at each corner, extracted as sign-off extracts them, and the
+# timing of each corner in a session of its own, with the clock latency at the registers.
+define extract_corners
+	EXTRACT_DEF=$(BACKEND_RESULTS)/$(1).def EXTRACT_SPEF=$(BACKEND_RESULTS)/$(1) timeout 1h \
+	  $(BACKEND_OPENROAD) -exit $(BACKEND_FLOW)/extract.tcl > $(BACKEND_LOGS)/$(1)_extract.log 2>&1 \
+	  || { rm -f $@; tail -20 $(BACKEND_LOGS)/$(1)_extract.log; exit 1; }
+endef
+
+define corner_reports
+	for corner in slow typ fast; do \
+	  $(BACKEND_ENV) CORNER=$$corner CORNER_DB=$(BACKEND_RESULTS)/$(1).odb CORNER_SPEF=$(if $(3),$(BACKEND_RESULTS)/$(1).$$corner.spef) \
+	    CORNER_REPORT=$(BACKEND_REPORTS)/$(2)_$$corner.rpt timeout 1h $(BACKEND_LAYPNR) -threads 4 -exit \
+	    $(BACKEND_FLOW)/corner_report.tcl > $(BACKEND_LOGS)/$(2)_$$corner.log 2>&1 & \
+	done; status=0; for job in 1 2 3; do wait -n || status=1; done; \
+	if [ $$status -ne 0 ]; then rm -f $@; tail -5 $(BACKEND_LOGS)/$(2)_*.log; exit 1; fi
+	@for corner in slow typ fast; do head -3 $(BACKEND_REPORTS)/$(2)_$$corner.rpt; done
+endef
+
+$(BACKEND_RESULTS)/5_route.slow.spef: $(BACKEND_RESULTS)/5_route.odb
+	$(call extract_corners,5_route)
+	$(call corner_reports,5_route,route,extracted)
 
 $(BACKEND_SIGNOFF_GDS): $(BACKEND_DIR)/finish.sums
 	$(call backend_stage,finish,ROUTED_DB=$(BACKEND_ROUTED))
