@@ -1,7 +1,8 @@
 # Fillmap edge generator: simulation, synthesis, layout and sign-off
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all test model-test units bench synth equivalence early signoff-quick signoff em-check clean FORCE
+.PHONY: all test model-test units bench synth equivalence early signoff-quick signoff em-check cell-changes pad-table \
+  layer-check clean FORCE
 
 RTL_FILES := $(shell cat rtl/files.f)
 TB_FILES := $(shell cat tb/feg_tb.f 2>/dev/null)
@@ -10,6 +11,7 @@ UNITS := feg_lane feg_edge_stepper feg_hash feg_xbar feg_packer feg_ports feg_sp
 
 include tools/tools.mk
 -include tools/pnr.mk
+-include tools/views.mk
 include tools/equivalence.mk
 -include tools/checks.mk
 -include model/murphi/model.mk
@@ -88,19 +90,49 @@ em-check:
 	python3 scripts/check_em.py --def build/pnr/final.def $(addprefix --lef ,$(EM_LEFS)) \
 	  --current VDD=$(EM_IR)/VDD.current.csv --current VSS=$(EM_IR)/VSS.current.csv
 
+# cells that each layout stage adds, removes or resizes, over the stage DEFs that exist
+STAGE_DEFS := build/pnr/results/2_place.def $(addprefix build/backend/results/,3_cts.def 5_route.def 5_eco.def)
+
+cell-changes:
+	python3 scripts/cell_changes.py $(addprefix --lef ,$(EM_LEFS)) $(wildcard $(STAGE_DEFS))
+
+# pad table of the final layout, written only when the south pads keep the lead order
+DEF ?= build/pnr/final.def
+PAD_LEFS := $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef
+
+pad-table:
+	python3 scripts/check_pads.py $(DEF)
+	python3 scripts/pad_table.py $(DEF) $(addprefix --lef ,$(PAD_LEFS)) --output doc/pads.rst
+
+# Signal and clock wiring on Metal1 to Metal5 only. Pad and bond pad pins and ports above are
+# counted, not failed, since the requirements allow them for pad connections.
+LAYER_DEF ?= build/pnr/final.def
+LAYER_DIR := build/layercheck
+
+layer-check:
+	@mkdir -p $(LAYER_DIR)
+	set -o pipefail; python3 scripts/check_layers.py $(LAYER_DEF) --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef \
+	  --pad-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef --pad-lef $(PLATFORM_LEF)/bondpad_70x70.lef \
+	  | tee $(LAYER_DIR)/layers.txt
+
 # Full sign-off from a clean checkout. Every stage reruns only when its inputs' content changed,
-# so this builds the chip from synthesis to GDS, with the ECO stage. The project's own checks run
-# on the placed and the final design, then the sign-off command, and last the grid check, which
-# reads the command's current files. The command's verdict is the exit status.
+# so this builds the chip from synthesis to GDS, with the ECO stage, and writes the hand-off views.
+# The project's own checks run on the placed and the final design, then the sign-off command, and
+# last the grid check, which reads the command's current files. The command's verdict is the exit
+# status.
 FINAL_NETLIST := build/backend/results/6_final.v
 SIGNOFF_OUT := build/signoff/feg_chip
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 signoff: place
 	$(MAKE) pnr-checks
 	$(MAKE) -f tools/backend.mk finish BACKEND_ECO=1
+	$(MAKE) views
 	$(MAKE) xcheck
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
-	signoff run signoff/feg_chip.toml --out $(SIGNOFF_OUT); status=$$?; \
+	$(MAKE) layer-check
+	signoff run signoff/feg_chip.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) em-check EM_IR=$(SIGNOFF_OUT)/ir || status=1; exit $$status
 
 clean:
