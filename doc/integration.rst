@@ -1,0 +1,332 @@
+Integration of the fillmap edge generator
+=========================================
+
+The fillmap edge generator is a 60-pad chip between the printer controller SoC and the receiver of the fillmap. The SoC sends page objects as bytes on the input port, controls the chip over SPI and takes its interrupt. The receiver takes the fillmap from the output port as 32-bit records (spans, stack definitions and markers) and returns credit for them. The record formats are in the specification, and the ports and registers in the interface specification. Every pad, with its place in the ring, its position, cell and drive, is listed in the pad table (Pads of feg_chip), which is generated from the final layout.
+
+Supplies and clocks
+-------------------
+
+The core runs from VDD and the pad ring from IOVDD. Timing is checked at three corners, and the supplies must stay between the slow and the fast one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - VDD
+     - IOVDD
+     - temperature
+   * - slow
+     - 1.08 V
+     - 3.0 V
+     - 125 C
+   * - typical
+     - 1.20 V
+     - 3.3 V
+     - 25 C
+   * - fast
+     - 1.32 V
+     - 3.6 V
+     - -40 C
+
+The core supply enters through six VDD and VSS pairs on the west, north and east edges, and the I/O supply through four IOVDD and IOVSS pairs, two of them at the east end of the south edge. The static drop of the core grid (within 36 mV on each rail) was analysed with current entering at every core supply pad, so every one of them must be bonded and connected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pad
+     - frequency
+     - use
+   * - clk
+     - north, centre
+     - 115 MHz (8.695 ns), 25 MHz in scan shift
+     - the core, and every domain in test mode
+   * - in_clk
+     - south
+     - 100 MHz
+     - forwarded by the SoC with in_data
+   * - out_board_clk
+     - south
+     - 100 MHz
+     - the board's clock of the output port
+   * - out_clk
+     - south, output
+     - 100 MHz
+     - out_board_clk inverted, forwarded to the receiver
+   * - spi_sclk
+     - east
+     - 10 MHz at most, SPI mode 0
+     - from the SPI master, only inside a frame
+
+The input clocks are asynchronous to one another and may come from separate sources. The constraints allow 0.26 ns of setup uncertainty on clk, 0.30 ns on the port clocks and 50 ps for hold, and the clocks' jitter must fit inside these.
+
+The input pads have no pull resistors, so the board must drive every input. In normal use test_mode and scan_en are held low.
+
+Power-up and reset
+------------------
+
+rst_n is active low. Every clock domain takes it through its own two-flop reset synchronizer, so the chip is reset only while its clocks run. Until then its registers and the outputs in_ready, out_valid and irq are undefined. The power-up order is:
+
+1. Bring up VDD and IOVDD. The design sets no order between them, and the kit's pad library documentation states none.
+2. Hold rst_n, test_mode, scan_en and in_valid low and spi_cs_n high. out_credit may rest at either level.
+3. Start clk, in_clk and out_board_clk, and keep rst_n low for at least 350 ns (40 cycles of clk), as the four-state reset check does. Shorter pulses are not verified. spi_sclk need not run.
+4. Release rst_n. An SPI frame may start at once. in_ready rises a few in_clk cycles later, and the SoC sends its first byte when it sees in_ready high. The output port leaves reset at most nine out_board_clk cycles after rst_n rises and counts credit transitions from the tenth cycle on.
+5. Software reads ID (0xFE60_0001) and CONFIG, and writes IRQ_ENABLE, which the reset cleared.
+
+After every core reset the stack hash clears its valid bits for 512 clk cycles (4.5 us). Lookups wait for the clear, so the SoC need not. The level table's SRAMs keep their contents through every reset and start unknown at power-up, so every level that a page uses must have been written by a LEVEL record since power-up. out_data is not reset and holds its last value (after power-up, any value) while out_valid is low.
+
+Input port
+----------
+
+A byte is taken at every rising edge of in_clk at which in_valid is high. Eight bytes make a record, least significant byte first, and the SoC may pause between any two bytes. At one byte a cycle the port carries 12.5 million records a second.
+
+in_ready is a flow-control hint, driven from a register on in_clk. It falls when fewer than three 64-bit words of the eight-word input FIFO are free, and it is low while the input port or the core is in reset. The SoC synchronizes in_ready and may send at most 16 more bytes after it sees it low, which covers its synchronizer and the pad. A record that completes while the FIFO is full is dropped and sets the input-overflow interrupt, and the page must then be aborted.
+
+Output port
+-----------
+
+A record leaves as two 16-bit transfers, low half first, with out_valid high in both. The output registers launch on the rising edge of out_board_clk, and out_clk is out_board_clk inverted from the same clock tree. out_data and out_valid therefore change at out_clk's falling edge, and the receiver samples them at its rising edge, in the middle of the 10 ns window. At one transfer a cycle the port carries 50 million records a second.
+
+The port starts a record only while it holds credit for one, and it holds none after its reset. Every transition of out_credit, rising or falling, returns eight records of credit. Transitions must be at least three out_board_clk periods (30 ns) apart. The port counts credit up to 255 records and loses any above that, so the receiver must never hold more than 31 transitions (248 records) of unused credit. The level of out_credit at the end of the port's reset is the reference, so a transition made during the reset returns nothing.
+
+Timing at the pads
+------------------
+
+The functional constraints give these budgets at the pads. Every output drives the board's 8 pF, and every input is timed as driven by the kit's sg13g2_buf_4 cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pads
+     - reference
+     - at the pads
+   * - in_data[7:0], in_valid
+     - rising edge of in_clk
+     - stable from 3.0 ns before to 1.5 ns after the edge (input delay 1.5 ns minimum, 7.0 ns maximum)
+   * - out_data[15:0], out_valid
+     - falling edge of out_clk
+     - change within 1.5 ns either side of the edge, into 8 pF
+   * - in_ready
+     - rising edge of in_clk
+     - changes at most 15 ns after the edge, no hold time, asynchronous to the SoC
+   * - irq
+     - rising edge of clk
+     - changes at most 15 ns after the edge, no hold time, asynchronous to the SoC
+   * - spi_mosi
+     - falling edge of spi_sclk
+     - changes 0 to 20 ns after the edge
+   * - spi_cs_n
+     - rising edge of spi_sclk
+     - changes 0 to 40 ns after the edge
+   * - spi_miso
+     - rising edge of spi_sclk
+     - changes after the falling edge and is valid 20 ns before the rising edge
+   * - rst_n, out_credit
+     - none
+     - asynchronous, synchronized on receipt
+
+Software
+--------
+
+An SPI frame is 48 bits, sent MSB first while spi_cs_n is low: a command byte with the read flag in bit 7 and the register address in bits 6 to 0, eight turnaround bits, and 32 data bits. The chip samples spi_mosi on the rising edge of spi_sclk and changes spi_miso on the falling edge. A write takes effect after the 48th bit, and a frame cut short by spi_cs_n writes nothing. In a read, spi_miso carries the register in the data bits and is low otherwise. The register is read on clk during the turnaround bits, so a read returns zero while clk is stopped.
+
+Only rst_n resets the registers. The ones that software needs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - register
+     - access
+     - fields
+   * - 0x00
+     - ID
+     - R
+     - 0xFE60_0001
+   * - 0x01
+     - CONTROL
+     - RW
+     - [0] core_reset, [1] in_reset, [2] out_reset, [8] abort (write 1, reads 0)
+   * - 0x02
+     - IRQ_STATUS
+     - R, write 1 to clear
+     - one bit an event, listed below
+   * - 0x03
+     - IRQ_ENABLE
+     - RW
+     - as IRQ_STATUS, 0 after rst_n
+   * - 0x08
+     - SNAPSHOT
+     - W
+     - any write copies the three counters below at once
+   * - 0x09
+     - SNAP_CROSSINGS
+     - R
+     - crossings taken in by the four lanes
+   * - 0x0A
+     - SNAP_CYCLES
+     - R
+     - core cycles since the last core reset or abort
+   * - 0x0B
+     - SNAP_SLOW_GROUPS
+     - R
+     - groups run on the unsorted path
+   * - 0x0C
+     - CONFIG
+     - R
+     - [7:0] LEVEL_DEPTH (12), [15:8] SORT_WINDOW (8)
+
+Every write to CONTROL sets all three reset bits from its data, so an abort alone is written as 0x100. The counters wrap at 2^32. The access probe (0x04 to 0x06) and the bank request counters (0x10 to 0x15) serve characterization and are described in the interface specification.
+
+Interrupt
+---------
+
+irq is active high and driven from a register on clk. It is high while any IRQ_STATUS bit is set whose IRQ_ENABLE bit is set. An event sets its status bit, which stays set until software writes 1 to it. The SoC synchronizes irq.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - event
+     - cause
+     - then
+   * - 0
+     - level overflow
+     - a row needs more than LEVEL_DEPTH active levels
+     - the lane stalls and holds the band until software aborts the page
+   * - 1
+     - hash overflow
+     - the 1,025th distinct stack of a band
+     - as level overflow
+   * - 2
+     - list overflow
+     - the 513th edge of an edge list
+     - as level overflow
+   * - 3
+     - input overflow
+     - a record completed with the input FIFO full
+     - the record is dropped, and the page must be aborted
+   * - 4
+     - format error
+     - a record of an unknown kind, or out of its place in the page
+     - the record is dropped
+   * - 5
+     - page done
+     - PAGE_END has entered the output FIFO
+     - it reaches the pads as credit allows
+   * - 6
+     - abort done
+     - the ABORT marker has entered the output FIFO
+     - as page done
+
+Resets of one domain
+--------------------
+
+Software can hold the core, the input port or the output port alone in reset through CONTROL. A port accepts nothing while the logic behind it is in reset. The SPI registers and their handshake keep working through every reset that CONTROL sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - while it lasts
+     - accepting again
+   * - core (CONTROL.core_reset)
+     - the datapath stops and forgets the page, both FIFOs are emptied and held, in_ready and out_valid are low, and the output credit is cleared
+     - as after an input-port and an output-port reset, once the bit clears
+   * - input port (CONTROL.in_reset)
+     - the input FIFO and the byte assembly are emptied, in_ready is low and bytes are ignored
+     - the first byte in the first in_clk cycle in which in_ready is high again
+   * - output port (CONTROL.out_reset)
+     - the output FIFO is emptied, out_valid is low, the credit is zero and the core waits
+     - credit transitions count from the port's first cycle out of reset
+   * - SPI frame (spi_cs_n high)
+     - the frame's bit counter and shift register are cleared, the registers are kept
+     - the next frame
+
+A port leaves reset a few cycles of its own clock after the bit clears. The write passes the SPI synchronizers on clk and then the port's reset synchronizer, which takes under 100 ns at the functional clock rates, far less than one SPI frame (4.8 us at 10 MHz). Software can therefore clear the bit, send one more frame (a read of CONTROL, for example), and then let the SoC or the receiver restart.
+
+The SoC must stop sending at a record boundary before it resets the core or the input port, and restart with a PAGE_START, because bytes sent during the reset are lost. After a core or output-port reset the receiver discards what it holds of the page and restarts its credit count from zero.
+
+Aborts and known limits
+-----------------------
+
+A page is aborted by writing 1 to CONTROL.abort. The datapath is reset for a few cycles and the hash is cleared, while both FIFOs keep their contents and the input keeps its byte framing. The decoder drops input records up to the next PAGE_START, so the SoC can go on sending and start the next page. The output FIFO drains, then the ABORT marker follows and IRQ_STATUS.abort_done is set. The receiver discards the band that the marker ends.
+
+These limits of the design are known and are not errors:
+
+* A row that needs more than LEVEL_DEPTH (12) active levels, the 1,025th distinct stack of a band and the 513th edge of an edge list each stall a lane and hold the band, with an interrupt, until software aborts the page. How the SoC renders that band instead is up to its own software.
+* Two different stacks with one 53-bit fingerprint would share a stack ID. At 1,024 stacks a band this happens with a probability of about 6e-11 a band, which is an estimate because the fingerprint is not a cryptographic hash.
+* A group whose edges are too far out of x order for the sort windows (SORT_WINDOW is 8) runs on the unsorted path. The output stays exact, but the group runs one row at a time with sort passes between the rows, so the rate falls. Ordinary shallow edges (about 60 pixels a row) can cause it, and SNAP_SLOW_GROUPS counts such groups.
+* Near 1,024 stacks a band a lookup takes about four probes, and the rate falls.
+* The sustained rate of two crossings a cycle needs edges of at least 18.4 crossings (rows) on average, because of the input port, and at most 0.217 output records a crossing, because of the output port.
+
+Scan test
+---------
+
+The chip has four scan chains, which shift at 25 MHz on clk. With test_mode high, the clock muxes give every domain clk and the pad-side muxes put the chains' ends on out_data[0] to out_data[3]. With scan_en high as well, every register shifts, the clock-gated ones included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan in
+     - scan out
+   * - 0
+     - in_data[0]
+     - out_data[0]
+   * - 1
+     - in_data[1]
+     - out_data[1]
+   * - 2
+     - in_data[2]
+     - out_data[2]
+   * - 3
+     - in_data[3]
+     - out_data[3]
+
+For shift, the tester holds test_mode and scan_en high, rst_n high, spi_cs_n high, and in_clk, out_board_clk and spi_sclk low, as the shift simulation does. clk runs with a 40 ns period. The tester changes its inputs 15 to 20 ns after the rising edge of clk, and every output is valid from 10 ns before the next rising edge. A chain brings its first bit out after exactly its length in cycles. The placement stage writes every chain, in shift order, to ``build/pnr/results/scan_chains.txt`` (5,274 or 5,275 flops a chain in the routed chip of commit ``6641c83``).
+
+The SPI read data flop, which runs on the falling edge, is in no chain. The SRAMs are not in the chains, and their BIST ports are tied off. Only the shift is constrained and simulated, and the project has no capture mode and no test patterns.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the final layout, after the ECO stage. The pad table goes with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner or mode
+     - content
+   * - layout
+     - ``build/views/feg_chip.gds``
+     - \-
+     - the chip with seal ring, metal and front-end fill, and bond pads
+   * - abstract
+     - ``build/views/feg_chip.lef``
+     - \-
+     - the die outline and the pins, as LEF
+   * - timing model
+     - ``build/views/feg_chip_slow.lib``, ``build/views/feg_chip_typ.lib``, ``build/views/feg_chip_fast.lib``
+     - slow, typical and fast, as in the table of corners
+     - the chip's timing at its pins, as Liberty
+   * - netlist
+     - ``build/views/feg_chip.v``
+     - \-
+     - the final netlist, without supply pins
+   * - netlist with supplies
+     - ``build/views/feg_chip.pg.v``
+     - \-
+     - the final netlist with its supply pins and connections
+   * - parasitics
+     - ``build/views/feg_chip_slow.spef``, ``build/views/feg_chip_typ.spef``, ``build/views/feg_chip_fast.spef``
+     - maximum RC at slow, nominal at typical, minimum RC at fast
+     - from the same extraction of the final layout that sign-off uses
+   * - constraints
+     - ``build/views/feg_chip_func.sdc``, ``build/views/feg_chip_shift.sdc``
+     - functional and scan shift
+     - the constraints of each mode
+
+The kit characterizes its SRAMs at -55 C for the fast corner, so the fast views time the SRAMs at -55 C and the rest of the chip at -40 C.
