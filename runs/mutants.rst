@@ -18,20 +18,56 @@ The first run caught 24 of 30 mutants over all modules (bar 26) and 13 of 20 in 
      - 26 of 30 (86.7%)
      - 16 of 20 (80%)
 
-Survivors of the second run, with what was found about them:
+Survivors of the second run
+---------------------------
+
+We took each survivor of ``c740b1c`` back to the interface and the specification, and decided what its outcome must be. The sign-off command's list of mutants was not at hand, so each one was rebuilt from its description as a copy of the RTL with the one line changed, outside the repository, and run in Verilator through the runs that could reach it. The mutated netlist that the stopped run below left behind (``mutants/mutated.v``) confirmed the place of each. Mutants 0 and 100 drop the datapath reset from one register, 12 and 97 hold bit 1 of a two-bit round-robin pointer at 1, 15 inverts a reset constant, 18 holds the write term of a read enable true, 90 holds the D input of one bank's ``input_kind`` at 0, and 107 holds one term of the overflow condition true.
+
+Mutant 90 was described as the kind of a forwarded probe. It is the request kind of hash bank 0, held at lookup. An access probe of bank 0 then runs as a lookup of fingerprint 0, and a probe of a slot whose band has ended claims the slot as free and writes it. The same fault in bank 1 was already caught, because the probe run reads the probe case's slot in bank 1 from all four lanes. The probe run now ends with two one-group pages built in the testbench, of three stacks each, and between them probes one bank-0 slot that the first page wrote from two lanes. A probe only reads (the ``PROBE_DATA`` registers give the word read), so both must return the word that the page wrote, with band tag 1. The pages also send a lookup into each bank first through the other bank's forward queue, right after that bank served a probe, and each page must come out with its three DEFs.
+
+Every new check was seen to fail on a copy of the RTL with one line changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change in the copy
+     - probe run
+   * - bank 0's request kind held at lookup (mutant 90)
+     - ``BENCH FAIL: hash slot 52 read 8027540534ce8834, then 8040000000000000``
+   * - both banks keep the old request kind for a forwarded lookup
+     - first page stops at its first two-level stack: ``BENCH FAIL: no output for 200 us``
+   * - as above, bank 0 only
+     - first page matches, the second stops: ``BENCH FAIL: no output for 200 us``
+   * - band tag advances by 2
+     - ``BENCH FAIL: hash slot 52 holds 8047540534ce8834, expected valid, band tag 1 ...``
+
+The other seven survivors stay. None of them has a check that the correct RTL passes and the mutant fails:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - finding
-   * - the packer's defined vector not cleared by a reset (0)
-     - only one bit, of an ID that the reset case does not reuse; the rule that no span leaves while any DEF queue holds a record also covers the race, so no chip-level case has shown it
+   * - the packer's defined-in-band vector keeps its bits through a datapath reset (0)
+     - The outcome is specified, since the specification's Output records section puts each DEF before the first span that uses its ID. The vector never acts in our cases, though. A monitor in a separate build counted no cycle, in the resets, workload, text, twopage, stacks and offsets runs and in five runs again with throttled credit, in which a span of a stack without its DEF stood at the head of its queue while every DEF queue was empty. The rule that DEF queues go first always let the DEF out first, so a stale bit is never read. An abort in the first band followed by a rerun, which gives the stale bits the rerun's own IDs, was tried and did not catch it either. We have found no input that reaches this race.
+   * - the crossbar's round-robin pointer for hash bank 1, bit 1 held at 1 (12)
+     - The interface asks for round-robin service (Requests that meet, for lanes on one bank in one cycle at other addresses), but at the pins the order shows only in the cycle count of a probe made during traffic, and the interface bounds that count for no hash bank (its SPI section only says that a probe made while pages run counts its waits), since forwarded probes go first and slot hazards wait. What else follows from the order is free, namely which lane gets the new flag (Requests that meet) and which ID a stack gets (specification, Output records). On the level banks a bound of three waits would follow, but the lanes never load a level bank enough to test it. Over the dense page no level read waited more than three cycles, and no more than four with a fixed-priority arbiter in its place.
+   * - the packer's round-robin pointer, bit 1 held at 1 (97)
+     - The order is free. The specification (Output records) allows the four rows' spans in any interleaving that keeps each row in x order, and the interface gives no order for the packer.
    * - the SPI read toggle synchronizer's reset value (15)
-     - the glitch ends two or three cycles after reset, before any frame can reach its read data; thought to change no output
-   * - round-robin pointers in the crossbar and the packer (12, 97)
-     - change only the order of service, which the output comparison does not depend on
-   * - SRAM read enable during writes (18), the kind of a forwarded hash probe (90), the reset of the hash clear address (100)
-     - no visible effect found: a write has priority in the SRAM, forwarded probes are always lookups, and the clear covers all 512 words from any start
-   * - the lane's overflow condition (107)
-     - changes only when a real overflow is declared, by a few cycles
+     - No legal input shows it. The false request ends three core cycles after the core reset synchronizer releases, and a frame's read toggle comes only at its eighth bit, at least 0.75 us into a frame at 10 MHz (interface, SPI). Only spi_sclk edges inside those three cycles, far above 10 MHz, could show it.
+   * - SRAM read enable held high during writes (18)
+     - No output changes. The kit's model writes the new word through to the macro output, and the banks take the macro output only in the cycle after a read.
+   * - the hash clear address loses its reset (100)
+     - Equivalent. A reset that cuts a clear short leaves the address where the clear stopped, the words below it are already clear, and no lookup runs in between (lookups wait for the clear). After a full clear the address rests at 0.
+   * - one term of the lane's overflow condition held true (107)
+     - The level-overflow interrupt is raised a few cycles earlier on a row that really overflows. Its latency is not specified. The interface's SPI section gives only the IRQ_STATUS bit, and the specification's Lanes section gives no cycle. With any one of six of the seven terms dropped, the levelover, offsets, workload, unsorted, comb, text, twopage and resets runs still pass, and so do two pages built with the reference model whose rows hold exactly twelve levels while levels leave and enter at one position.
+
+A further gap showed while we tried mutant 100. A copy in which the clear after the band tag wraps starts at word 1 passes the bands, stacks, resets and probe runs, because the bands case uses hash slot 1 in every band and slot 0 in none. A bands case with depth-1 stacks on levels 0 and 1 in the first band and again in band 1024 only, and its other levels moved off 0 and 1, catches that copy and passes on the RTL. That case is for the case generator to write.
+
+Third run, stopped
+------------------
+
+Run: ``signoff run signoff/feg_chip.toml --only mutants -j 2`` on the working tree on top of ``9e506bf`` (testbench with the checks above), 2026-12-21. It was stopped after about a minute, during its proofs, because its two proof processes held 3.4 GB each and the run 7.6 GB in all, over the 6 GB that a job may take on this machine. It gave no verdict, so the figures above from ``c740b1c`` stand. With the probe run's new check the control-logic draw should gain mutant 90 (17 of 20), but no run has shown that yet. A run with ``-j 1`` would hold one proof at a time.
+
+On the RTL, all twelve runs pass in Verilator (27 to 32 s for all twelve, four at a time, on a loaded machine; the probe run grew by about 0.4 s) and in the simulator that ``make bench`` uses.

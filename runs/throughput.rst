@@ -40,7 +40,7 @@ The last row is the design now. It costs about 1,800 flip-flops more than the fi
 Dense page with shallow edges
 -----------------------------
 
-Run: top-level testbench, ``+test=workload``, seed 1, on the RTL of commit ``976981d``, with the files of case ``shallow`` in place of ``dense`` in a scratch copy of ``tests/cases``, because the testbench has no run of its own for this case yet. The case is the dense page with four of its translucent stripes turned by about one degree, two each way, so that their long sides are edges of 53 to 67 pixels a row. It stays within the limits of the dense page (0.11 spans and 0.14 output records a crossing, 58,122 crossings in the window). A second run of the same kind, with a monitor bound into the edge stepper, logged the length of every pass and gave the same figures.
+Run: top-level testbench, ``+test=workload``, seed 1, on the RTL of commit ``976981d``, with the files of case ``shallow`` in place of ``dense`` in a scratch copy of ``tests/cases``. The testbench now has a run of its own for this page, ``+test=shallow`` (the last run of ``make bench``), which gives the same figures and fails on the rate: ``BENCH FAIL: shallow: 1.006 crossings a cycle in the window, under 2.0``. It stays in the bench as a known miss until the RTL is changed. The sign-off bench holds its maximum of twelve runs, so this run is not among them. The case is the dense page with four of its translucent stripes turned by about one degree, two each way, so that their long sides are edges of 53 to 67 pixels a row. It stays within the limits of the dense page (0.11 spans and 0.14 output records a crossing, 58,122 crossings in the window). A second run of the same kind, with a monitor bound into the edge stepper, logged the length of every pass and gave the same figures.
 
 ::
 

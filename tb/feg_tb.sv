@@ -499,7 +499,9 @@ module feg_tb;
 
   // tests
 
-  task automatic test_workload();
+  // A dense page, measured over the window of groups that its meta data names. The window must
+  // run at two crossings a cycle at least.
+  task automatic measure_page(input string name);
     logic [31:0] crossings_start;
     logic [31:0] cycles_start;
     logic [31:0] slow_start;
@@ -509,7 +511,7 @@ module feg_tb;
     logic [31:0] cycles_g1;
     int g1;
     int g2;
-    load_case("dense");
+    load_case(name);
     g1 = int'(meta[4]);
     g2 = int'(meta[5]);
     snapshot(1, 0);
@@ -536,15 +538,25 @@ module feg_tb;
     wait_output_done();
     snapshot(1, 1);
     settle_and_check();
-    check_irq_status(StatusPageDone, 7'h00, "dense");
+    check_irq_status(StatusPageDone, 7'h00, name);
     $display("FIGURE cycles %0d", snap_cycles - cycles_start);
     $display("FIGURE slow_groups %0d", snap_slow_groups - slow_start);
     print_bank_requests("");
     if (snap_crossings - crossings_start != meta[2][31:0])
-      fail($sformatf("dense: the lanes took in %0d crossings, the page has %0d", snap_crossings - crossings_start, meta[2]));
+      fail($sformatf("%s: the lanes took in %0d crossings, the page has %0d", name, snap_crossings - crossings_start, meta[2]));
     if (window_crossings < 50000) fail($sformatf("the window held only %0d crossings", window_crossings));
     if (snap_slow_groups - slow_start != meta[3][31:0])
-      fail($sformatf("dense: %0d slow groups, %0d predicted", snap_slow_groups - slow_start, meta[3]));
+      fail($sformatf("%s: %0d slow groups, %0d predicted", name, snap_slow_groups - slow_start, meta[3]));
+    if (ratio(window_crossings, window_cycles) < 2.0)
+      fail($sformatf("%s: %0.3f crossings a cycle in the window, under 2.0", name, ratio(window_crossings, window_cycles)));
+  endtask
+
+  task automatic test_workload();
+    measure_page("dense");
+  endtask
+
+  task automatic test_shallow();
+    measure_page("shallow");
   endtask
 
   task automatic probe(input int lane, input int bank, input int address, output int cycles,
@@ -567,12 +579,74 @@ module feg_tb;
     word = {high, low};
   endtask
 
+  // records of a one-group page of width 96, built here
+  function automatic logic [63:0] level_record(input logic [9:0] level, input logic [22:0] word);
+    return {6'b000010, 16'd0, level, 9'd0, word};
+  endfunction
+
+  function automatic logic [63:0] rect_edge(input logic [9:0] level, input bit left, input int x);
+    return {2'b11, level, left, 2'd0, 11'd4, 22'(x * 256), 16'd0};
+  endfunction
+
+  function automatic logic [31:0] span_word(input int row, input bit background, input int depth, input int x);
+    return {2'b00, 2'(row), background, 5'(depth), 8'd0, 14'(x)};
+  endfunction
+
+  // Rectangles on all four rows: opaque level first over x 8 to 20, translucent levels under over
+  // 40 to 70 and top over 40 to 60. The stacks are {first}, {top, under} and {under}, and the level
+  // records must come in the order under, top, first.
+  task automatic three_stack_page(input logic [9:0] first, input logic [9:0] top, input logic [9:0] under);
+    int n;
+    records[0] = {6'b000001, 24'd0, 8'd1, 12'd1, 14'd96};
+    records[1] = level_record(under, 23'h000C80);
+    records[2] = level_record(top, 23'h000800);
+    records[3] = level_record(first, 23'h000FF0);
+    records[4] = {6'b000011, 58'd0};
+    records[5] = rect_edge(first, 1, 8);
+    records[6] = rect_edge(first, 0, 20);
+    records[7] = rect_edge(under, 1, 40);
+    records[8] = rect_edge(top, 1, 40);
+    records[9] = rect_edge(top, 0, 60);
+    records[10] = rect_edge(under, 0, 70);
+    records[11] = {6'b000100, 58'd0};
+
+    n = 0;
+    for (int row = 0; row < 4; row++) begin
+      rx.expected[n] = span_word(row, 0, 1, 8);
+      rx.expected[n + 1] = {2'b10, first, 20'd0};
+      rx.expected[n + 2] = span_word(row, 1, 0, 21);
+      rx.expected[n + 3] = span_word(row, 0, 2, 40);
+      rx.expected[n + 4] = {2'b10, top, under, 10'd0};
+      rx.expected[n + 5] = span_word(row, 0, 1, 61);
+      rx.expected[n + 6] = {2'b10, under, 20'd0};
+      rx.expected[n + 7] = span_word(row, 1, 0, 71);
+      n += 8;
+    end
+    rx.expected[n] = 32'hC000_0000;
+    rx.expected[n + 1] = 32'hC400_0000;
+    rx.expected[n + 2] = 32'hC800_0000;
+    rx.load_words(n + 3);
+  endtask
+
+  task automatic run_three_stack_page(input logic [9:0] first, input logic [9:0] top, input logic [9:0] under,
+                                      input string what);
+    three_stack_page(first, top, under);
+    rx.defs_total = 0;
+    feed(0, 12);
+    wait_output_done();
+    settle_and_check();
+    check_irq_status(StatusPageDone, 7'h00, what);
+    if (rx.defs_total != 3) fail($sformatf("%s: %0d DEFs for three stacks", what, rx.defs_total));
+    $display("%s: page matches", what);
+  endtask
+
   task automatic test_probe();
     bit written [0:1023];
     logic [31:0] level_word [0:1023];
     int cycles;
     int worst;
     logic [63:0] word;
+    logic [63:0] again;
     int address;
     int level;
     int found;
@@ -621,6 +695,22 @@ module feg_tb;
       end
     end
     $display("FIGURE bank_access_cycles_max %0d", worst);
+
+    // lookups forwarded into a hash bank whose last request was a probe
+    // A depth-1 stack hashes to the slot of its level, and {22, 8} and {22, 9} first probe slots 52
+    // and 53, so each page reaches one bank first through a forwarded lookup. That lookup must still
+    // insert its stack and get a DEF. The probes between the pages leave bank 0 last serving a probe.
+    run_three_stack_page(10'd52, 10'd22, 10'd8, "lookup forwarded to hash bank 1");
+
+    // A probe only reads, so a second probe of the slot sees the same word. The page's band has
+    // ended, so a probe that was taken for a lookup would claim the slot as free.
+    probe(0, 4, 26, cycles, word);
+    probe(1, 4, 26, cycles, again);
+    if (word[63] !== 1'b1 || word[62:53] !== 10'd1 || word[9:0] !== 10'd52)
+      fail($sformatf("hash slot 52 holds %016h, expected valid, band tag 1 and a fingerprint ending in slot 52", word));
+    if (again !== word) fail($sformatf("hash slot 52 read %016h, then %016h", word, again));
+
+    run_three_stack_page(10'd53, 10'd22, 10'd9, "lookup forwarded to hash bank 0");
   endtask
 
   // abort the page in progress and wait for the ABORT marker
@@ -994,6 +1084,7 @@ module feg_tb;
     start_chip();
     case (test_name)
       "workload": test_workload();
+      "shallow": test_shallow();
       "probe": test_probe();
       "resets": test_resets();
       "stacks": test_stacks();
