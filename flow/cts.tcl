@@ -304,6 +304,27 @@ if {[llength [$leaf getITerms]] == 1} {
   odb::dbNet_destroy $leaf
 }
 puts "cts: [$miso_inverter getName] clocked from [$miso_tap getName]"
+
+# tree buffers that the moves above left without loads, up to the root
+set removed_buffers 0
+while 1 {
+  set unloaded {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && [llength [[[$inst findITerm X] getNet] getITerms]] == 1} {
+      lappend unloaded $inst
+    }
+  }
+  if {![llength $unloaded]} {
+    break
+  }
+  foreach inst $unloaded {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed_buffers
+  }
+}
+puts "cts: $removed_buffers tree buffers without loads removed"
 detailed_placement
 
 # port budgets from the built tree
