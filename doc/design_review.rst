@@ -154,5 +154,48 @@ The second review was run on the revised plan. Its first six rows below came fro
      - ``+test=stacks``
    * - Ordinary shallow edges (slope of 60 pixels a row) can mark a group unsorted
      - serious
-     - Not changed yet. The dense page holds no such group; the case is a known limit of the plan
-     - ``+test=unsorted`` measures the slow path
+     - Not changed yet. A dense page with shallow edges runs at 1.006 crossings a cycle with 12 slow groups, half the target (``runs/throughput.rst``)
+     - ``+test=shallow``, which fails and stays in ``make bench`` as a known miss
+
+Review of the layout and its records
+------------------------------------
+
+After the first full sign-off of the clock-gated chip, the repository, the run records and the sign-off records were read again, without running the flow. Each finding below names the run or check that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 34 34
+
+   * - finding
+     - severity
+     - fix
+     - covered by
+   * - Registers behind the 2,880 clock gates are clocked up to 1.5 ns after the ungated ones, which caused the setup misses at the slow corner
+     - serious
+     - Each gate is copied per cluster of at most four registers within 120 um and placed at their centre, and the gates are sinks of the ``clk`` tree, which balances them. Clock latency spread at the slow corner on placement estimates fell from 1.17 ns to 0.21 ns; on extracted wires it is 0.40 ns, over the 0.3 ns aimed at
+     - ``flow/corner_report.tcl`` at every corner after the tree, route and ECO stages; sign-off slack and clocks checks (``runs/closure.rst``)
+   * - The flow times routed wires on the router's nominal extraction, which reads paths better than sign-off
+     - serious
+     - ``flow/extract.tcl`` extracts as sign-off does, and the ECO stage repairs on it. The stage reports and sign-off agree within 12 ps in every mode and corner
+     - ``runs/closure.rst`` (correlation on one database)
+   * - Utilization grows from 51.9% to 60% without an account of it
+     - minor
+     - ``make cell-changes`` counts the cells each stage adds by kind. The gate copies removed 6,179 clock buffers and 1,806 hold buffers from the clock-tree stage; 56.7% after the ECO
+     - ``runs/closure.rst`` (Utilization)
+   * - The top-layer pending row does not say that the command counts the pad cells' own pins
+     - minor
+     - The row is a 'tool:' row, and a layer check of the project's own stands in
+     - ``make layer-check`` (``scripts/check_layers.py``), shown to fail on a TopMetal1 wire and a TopVia1 via
+   * - ``runs/signoff.csv`` does not exist
+     - minor
+     - A whole run with ``--record`` on a clean build writes it
+     - sign-off record check
+   * - ``make signoff`` has never run from a clean checkout
+     - minor
+     - The floorplan stage read the netlist by a path that no rule built; the layout stages now wait for synthesis. The whole build ran in a fresh clone with an empty build folder
+     - ``make signoff`` in a fresh clone (README, Status)
+   * - The reference model keeps LEVEL_DEPTH at 16 against 12 in the RTL, and merges new edges after the write window
+     - minor
+     - The model reads LEVEL_DEPTH and SORT_WINDOW from the RTL package and sends new edges through the window
+     - ``+test=levelover`` at depth 12, the out-of-order page of ``+test=offsets`` (``doc/model_check.rst``)
+

@@ -81,7 +81,7 @@ Pads
 Input port
 ----------
 
-A byte is transferred on every rising edge of in_clk at which in_valid is high, while the input port is out of reset. The port takes every such byte. in_ready is a hint: it is low while fewer than three 64-bit words of the input FIFO are free, and the SoC must send at most 16 more bytes after it sees in_ready low. A byte that arrives with the FIFO full is dropped and sets the input-overflow interrupt. in_ready is driven from a register in the in_clk domain and is low throughout the port's reset and the core's.
+A byte is transferred on every rising edge of in_clk at which in_valid is high, while the input port is out of reset. The port takes every such byte. in_ready is a hint: it is low while fewer than three 64-bit words of the input FIFO are free, and the SoC must send at most 16 more bytes after it sees in_ready low. The port assembles eight bytes into a record before it writes the FIFO, so a record that is complete while the FIFO is full is dropped with all eight of its bytes, and sets the input-overflow interrupt. in_ready is driven from a register in the in_clk domain and is low throughout the port's reset and the core's.
 
 Output port
 -----------
@@ -164,7 +164,7 @@ A frame is 48 bits: a command byte, eight turnaround bits and 32 data bits, each
    * - 0x0A
      - SNAP_CYCLES
      - R
-     - core cycles since the core's reset
+     - core cycles since the core's last reset or abort
    * - 0x0B
      - SNAP_SLOW_GROUPS
      - R
