@@ -682,15 +682,60 @@ def make_levelover_next():
 
 # bands: 1,100 bands of one group, so the band tag wraps
 
+WRAP_BAND = 1024
+WORD_ZERO_STACKS = {(0,), (1,)}
+
+
+class KeptWordZero(fm.StackHash):
+    """A hash whose wrap clear misses word 0 of both banks (slots 0 and 1)."""
+
+    def clear(self):
+        kept = self.words[:2]
+        super().clear()
+        self.words[:2] = kept
+
+
+def check_wrap(stream, figures):
+    result = stream.results[0]
+    for band in (0, WRAP_BAND):
+        require(WORD_ZERO_STACKS <= set(result.band_stacks[band]), "band %d misses levels 0 or 1" % band)
+    table = fm.StackHash()
+    stale = KeptWordZero()
+    for band in range(result.bands()):
+        stacks = list(result.band_stacks[band])
+        firsts = [fm.fingerprint(stack) & 0x3FF for stack in stacks]
+        require(len(set(firsts)) == len(firsts), "band %d: two stacks start at one slot" % band)
+        for stack in stacks:
+            key = fm.fingerprint(stack)
+            slot, new, _ = table.lookup(key)
+            require(new, "band %d: %r is not new" % (band, stack))
+            low = slot in (0, 1)
+            require(low == (stack in WORD_ZERO_STACKS), "band %d: %r in slot %d" % (band, stack, slot))
+            require(not low or band in (0, WRAP_BAND), "band %d writes slot %d" % (band, slot))
+            stale_hit = low and band == WRAP_BAND
+            _, stale_new, _ = stale.lookup(key)
+            require(stale_new != stale_hit, "band %d: %r %s a stale word"
+                    % (band, stack, "misses" if stale_hit else "hits"))
+        table.band_next()
+        stale.band_next()
+
+
 def make_bands():
+    # Levels 0 and 1 own word 0 of hash banks 0 and 1, and appear only in band 0 and in the
+    # band after the tag wraps, so a word that the wrap clear misses still holds tag 0.
     page = Page(16, 1100, 1)
+    page.level(0, OPAQUE)
     page.level(1, OPAQUE)
-    page.level(2, translucent(128))
+    page.level(2, OPAQUE)
+    page.level(3, translucent(128))
     for top in range(0, 4400, 400):
-        page.rect(1, 2, 9, top, top + 400)
+        page.rect(2, 2, 9, top, top + 400)
     for group in range(0, 1100, 3):
-        page.rect(2, 4, 6.5, 4 * group + 1, 4 * group + 3)
-    return finish("bands", page.records())
+        page.rect(3, 4, 6.5, 4 * group + 1, 4 * group + 3)
+    for group in (0, WRAP_BAND):
+        page.rect(0, 10, 12, 4 * group, 4 * group + 4)
+        page.rect(1, 13, 15, 4 * group, 4 * group + 4)
+    return finish("bands", page.records(), check=check_wrap)
 
 
 # resets: a medium page, sent again and again

@@ -63,7 +63,24 @@ The other seven survivors stay. None of them has a check that the correct RTL pa
    * - one term of the lane's overflow condition held true (107)
      - The level-overflow interrupt is raised a few cycles earlier on a row that really overflows. Its latency is not specified. The interface's SPI section gives only the IRQ_STATUS bit, and the specification's Lanes section gives no cycle. With any one of six of the seven terms dropped, the levelover, offsets, workload, unsorted, comb, text, twopage and resets runs still pass, and so do two pages built with the reference model whose rows hold exactly twelve levels while levels leave and enter at one position.
 
-A further gap showed while we tried mutant 100. A copy in which the clear after the band tag wraps starts at word 1 passes the bands, stacks, resets and probe runs, because the bands case uses hash slot 1 in every band and slot 0 in none. A bands case with depth-1 stacks on levels 0 and 1 in the first band and again in band 1024 only, and its other levels moved off 0 and 1, catches that copy and passes on the RTL. That case is for the case generator to write.
+A further gap showed while we tried mutant 100. A copy in which the clear after the band tag wraps starts at word 1 passes the bands, stacks, resets and probe runs, because the bands case uses hash slot 1 in every band and slot 0 in none.
+
+The bands case now closes the gap. Levels 0 and 1 give one-level stacks that hash to word 0 of hash banks 0 and 1, and they appear in band 0 and in band 1,024 only. The case's other two levels moved from 1 and 2 to 2 and 3. The generator checks with the model's hash that no other stack takes slot 0 or 1, and that a hash whose wrap clear keeps word 0 hits both stacks in band 1,024. Run: ``+test=bands`` in the simulator, seed 1, on the working tree on top of ``7dfe5e9``, with the old case files and the new ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - old bands case
+     - new bands case
+   * - as in the repository
+     - ``BENCH PASS``, 1,467 DEFs
+     - ``BENCH PASS``, 1,471 DEFs
+   * - wrap clear starts at word 1
+     - ``BENCH PASS``, 1,467 DEFs
+     - ``BENCH FAIL: no output for 200 us``
+
+The failing copy stops in group 1,024 after that band's first DEF (expected word 17,084 of 18,361, 1,024 band ends). A trace in a second copy showed every lookup of slots 0 and 1 in band 1,024 hitting band 0's words (``8006f45d27cf2800`` and ``8006fc5b278f2001``, tag 0) without the new flag, so no DEF follows and the packer holds the span back. The other runs were not repeated, since only the bands files changed.
 
 Third run, stopped
 ------------------

@@ -136,3 +136,43 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0 (router); 0 (sign-off drc)
      - 87,624
      - ``signoff_gated.rst``
+   * - clock-tree stage of the clock-gated netlist, each gate with a tree of its own (before)
+     - ``976981d``
+     - clock trees and repair
+     - +0.142 (func slow, estimates; clk latency spread 1.170)
+     - 0.000
+     - +0.100 (fast)
+     - \-
+     - \-
+     - 87,624
+     - ``closure.rst``
+   * - five clock-tree runs with gate copies (cluster size, skew aim)
+     - working tree on ``976981d``
+     - clock trees and repair
+     - +0.111 to +0.132 (func slow, estimates; spread 0.486 to 0.205)
+     - 0.000
+     - +0.099 to +0.100 (fast)
+     - \-
+     - \-
+     - 87,624
+     - ``closure.rst``
+   * - gate copies, incremental global route after repair
+     - working tree on ``976981d``
+     - stopped at the global-route check
+     - -1.148 (func slow, global routes)
+     - -13.213
+     - +0.179
+     - 1,436 edges over adjusted capacity
+     - \-
+     - 87,624
+     - ``closure.rst``
+   * - gate copies, full global route after repair, sign-off extraction in the ECO; partial sign-off
+     - ``364fca1``
+     - GDS with seal ring and fill; sign-off slack, clocks, electrical
+     - +0.105 (func slow, sign-off)
+     - 0.000
+     - +0.103 (fast, sign-off)
+     - 1,469 edges over adjusted capacity, all with free tracks
+     - 0 (router)
+     - 87,624
+     - ``closure.rst``
