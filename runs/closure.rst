@@ -192,4 +192,31 @@ The locked limit holds signals to Metal5, and sign-off counts pins. The kit's I/
 Run record and clean build
 --------------------------
 
-``runs/signoff.csv`` did not exist, and ``make signoff`` had never run from a clean checkout. On a clean checkout the floorplan stage read the netlist by its full path, which no rule built, and stopped (``sha256sum: build/synth/feg_chip.v: No such file``); the layout stages now wait for synthesis. The final whole run below is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone with ``build/`` linked to a new, empty folder.
+``runs/signoff.csv`` did not exist, and ``make signoff`` had never run from a clean checkout. On a clean checkout the floorplan stage read the netlist by its full path, which no rule built, and stopped (``sha256sum: build/synth/feg_chip.v: No such file``); the layout stages now wait for synthesis. The final whole run, ``make signoff SIGNOFF_ARGS="--record -j 4"`` in a fresh clone of ``e9d805b`` with ``build/`` linked to a new, empty folder, rebuilt every result from committed files and gave ``SIGNOFF OPEN``, with only the top-layer 'tool:' row open (``runs/signoff_final.rst``). It wrote ``runs/signoff.csv``.
+
+Before and after, on sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow of ``6641c83`` (``runs/signoff_gated.rst``)
+     - clean build of ``e9d805b``
+   * - verdict
+     - FAIL: slack, record; open: routing
+     - OPEN: routing ('tool:' row)
+   * - setup WNS, func slow
+     - -0.325 ns (3 endpoints, TNS -0.519)
+     - +0.120 ns
+   * - hold WNS (fast)
+     - +0.052 ns
+     - +0.112 ns
+   * - IR drop VDD / VSS
+     - 7.58 / 6.54 mV
+     - 7.25 / 7.51 mV
+   * - utilization after the ECO
+     - 60%
+     - 56.7%
+   * - whole run, build included
+     - 141 minutes (sign-off alone)
+     - 86 minutes

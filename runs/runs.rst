@@ -176,3 +176,13 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0 (router)
      - 87,624
      - ``closure.rst``
+   * - final build from a fresh clone, whole sign-off with --record
+     - ``e9d805b``
+     - GDS, views, project checks, full sign-off (OPEN: routing 'tool:' row only)
+     - +0.120 (func slow, sign-off)
+     - 0.000
+     - +0.112 (fast, sign-off)
+     - 1,431 edges over adjusted capacity, all with free tracks
+     - 0 (router); 0 (sign-off drc)
+     - 87,624
+     - ``signoff_final.rst``
