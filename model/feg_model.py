@@ -61,6 +61,8 @@ def package_size(name, path=PACKAGE):
 
 LEVEL_DEPTH = package_size("LEVEL_DEPTH")
 SORT_WINDOW = package_size("SORT_WINDOW")
+SHALLOW_SLOPE = package_size("SHALLOW_SLOPE")
+SIDE_EDGES = package_size("SIDE_EDGES")
 
 
 # input record encoders
@@ -413,14 +415,26 @@ def sort_window(items, key):
     return released, in_order
 
 
+def is_shallow(entry):
+    return entry[1] >= SHALLOW_SLOPE or entry[1] <= -SHALLOW_SLOPE
+
+
+def list_key(entry):
+    """xg, or for a falling shallow edge its x at the bottom of row 3, where it
+    is leftmost in the group."""
+    if entry[1] <= -SHALLOW_SLOPE:
+        return entry[0] + 4 * entry[1]
+    return entry[0]
+
+
 def merge_new(stepped, new):
     """Merge the stepped entries, in list order, with the new edges, the
-    smaller xg first and the stepped entry first on a tie."""
+    smaller list key first and the stepped entry first on a tie."""
     merged = []
     i = 0
     j = 0
     while i < len(stepped) and j < len(new):
-        if stepped[i][0] <= new[j][0]:
+        if list_key(stepped[i]) <= list_key(new[j]):
             merged.append(stepped[i])
             i += 1
         else:
@@ -450,10 +464,58 @@ def shadows_sorted(entries, width):
     return True
 
 
-def write_list(stepped, new, width):
+def step_entry(entry):
+    """The entry four rows on, or None where it ends in this group."""
+    xg, slope, level, direction, offset, rows = entry
+    remaining = rows - (4 - offset)
+    if remaining <= 0:
+        return None
+    check_xg(xg + 4 * slope)
+    return (xg + 4 * slope, slope, level, direction, 0, remaining)
+
+
+def write_pass(stepped, new, width, side):
+    """Write the next list through the window. A shallow edge that the window
+    releases in order, while no entry has left out of order in this pass, goes
+    to the lowest free side slot instead of the list. side holds the group's
+    side entries by slot (None where free). Each of them that goes on is fed,
+    stepped, just ahead of the first released entry with a larger list key,
+    the smaller key first and the lower slot first on a tie. Return the list,
+    the next group's side slots, and the order in which the next group sends
+    its entries: the released entries with the fed ones among them."""
     merged = merge_new(stepped, new)
-    released, _ = sort_window(merged, key=lambda entry: entry[0])
-    return released, shadows_sorted(released, width)
+    released, _ = sort_window(merged, key=list_key)
+    following = [None if entry is None else step_entry(entry) for entry in side]
+    waiting = sorted((list_key(entry), slot) for slot, entry in enumerate(following) if entry is not None)
+    taken = [entry is not None for entry in side]
+    written = []
+    order = []
+    last = None
+    clean = True
+    for entry in released:
+        key = list_key(entry)
+        while waiting and waiting[0][0] < key:
+            order.append(following[waiting.pop(0)[1]])
+        late = last is not None and key < last
+        free = [slot for slot in range(SIDE_EDGES) if not taken[slot]]
+        if is_shallow(entry) and free and clean and not late:
+            taken[free[0]] = True
+            following[free[0]] = entry
+        else:
+            written.append(entry)
+        order.append(entry)
+        if late:
+            clean = False
+        last = key
+    order.extend(following[slot] for _, slot in waiting)
+    return written, following, order
+
+
+def write_list(stepped, new, width):
+    """The list written from an empty side store, and whether every lane
+    window of the next group stays in order."""
+    written, _, order = write_pass(stepped, new, width, [None] * SIDE_EDGES)
+    return written, shadows_sorted(order, width)
 
 
 def check_xg(value):
@@ -582,21 +644,27 @@ def step_page(page):
             run.append((xg, edge.slope, edge.level, edge.direction, edge.offset, edge.rows))
         new_runs.append(run)
 
-    written, in_order = write_list([], new_runs[0], width)
+    written, side, order = write_pass([], new_runs[0], width, [None] * SIDE_EDGES)
     for number in range(height):
         group = GroupResult(number)
         group.records = page["groups"][number]["records"]
+        group.unsorted = not shadows_sorted(order, width)
+
+        # A slow group takes its side entries into the list, in the order
+        # sent, then sorts stably by each row's xl in turn, every entry keyed.
         current = written
+        sent = order
+        if group.unsorted:
+            current = order
+            side = [None] * SIDE_EDGES
         result.list_max = max(result.list_max, len(current))
         if len(current) > 512:
             raise ModelError("edge list of group %d holds %d edges" % (number, len(current)))
-        group.unsorted = not in_order
-
-        # slow path: stable sort by each row's xl in turn, every entry keyed
         for row in range(4):
             if group.unsorted:
                 current = sorted(current, key=lambda e, r=row: entry_crossing(e, r, width)[0])
-            for entry in current:
+                sent = current
+            for entry in sent:
                 if entry_active(entry, row):
                     xg, slope, level, direction = entry[:4]
                     check_xg(xg + row * slope + slope)
@@ -604,17 +672,17 @@ def step_page(page):
                     group.crossings[row].append((left, right, level, direction))
 
         stepped = []
+        for entry in sent:
+            next_entry = step_entry(entry)
+            if next_entry is not None and number == height - 1:
+                raise ModelError("edge runs past the page's last row")
         for entry in current:
-            xg, slope, level, direction, offset, rows = entry
-            remaining = rows - (4 - offset)
-            if remaining > 0:
-                if number == height - 1:
-                    raise ModelError("edge runs past the page's last row")
-                check_xg(xg + 4 * slope)
-                stepped.append((xg + 4 * slope, slope, level, direction, 0, remaining))
+            next_entry = step_entry(entry)
+            if next_entry is not None:
+                stepped.append(next_entry)
 
         following = new_runs[number + 1] if number + 1 < height else []
-        written, in_order = write_list(stepped, following, width)
+        written, side, order = write_pass(stepped, following, width, side)
         result.groups.append(group)
     return result
 

@@ -554,6 +554,8 @@ def make_unsorted():
     page.polygon(3, [(px(500), 29), (px(505), 29), (px(25), 33), (px(20), 33)])
     # a narrow rotated diamond
     page.polygon(4, [(px(250), 30), (px(290), 34), (px(250), 38), (px(210), 34)])
+    # a shallow sliver that the side store holds from group 5 into the slow groups
+    page.polygon(3, [(px(30), 22), (px(34), 22), (px(274), 34), (px(270), 34)])
     return finish("unsorted", page.records())
 
 
@@ -987,7 +989,7 @@ NEW_EDGE_ORDER = [(falling_first, 8), (falling_first, 7), (held_back, 8), (held_
 def check_corner(stream, figures):
     groups = stream.results[0].groups
     unsorted = [group.number for group in groups if group.unsorted]
-    require(unsorted == [13, 14, 15, 16], "corner has unsorted groups %r" % unsorted)
+    require(unsorted == [14, 15], "corner has unsorted groups %r" % unsorted)
     active = max(row.active_max for group in groups[8:12] for row in group.rows)
     require(active == 12, "corner holds at most %d levels at once" % active)
     unsorted = [group.number for group in stream.results[1].groups if group.unsorted]

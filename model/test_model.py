@@ -258,9 +258,9 @@ def test_sort_window_release_rule():
 
 
 def test_merge_ties_go_to_stepped_entry():
-    stepped = [(10, "s1"), (20, "s2")]
-    new = [(10, "n1"), (15, "n2")]
-    assert [e[1] for e in fm.merge_new(stepped, new)] == ["s1", "n1", "n2", "s2"]
+    stepped = [(10, 0, "s1"), (20, 0, "s2")]
+    new = [(10, 0, "n1"), (15, 0, "n2")]
+    assert [e[2] for e in fm.merge_new(stepped, new)] == ["s1", "n1", "n2", "s2"]
 
 
 def test_new_edges_pass_through_the_write_window():
@@ -278,6 +278,38 @@ def test_new_edges_pass_through_the_write_window():
     written, _ = fm.write_list(stepped, [falling, vertical[0]], 256)
     assert written.index(vertical[0]) == written.index(falling) - 7
     assert [e[0] for e in written if e[2] == 1] == [e[0] for e in stepped]
+
+
+def test_side_store_takes_shallow_edges_in_order():
+    # entries are (xg, slope, level, direction, offset, rows)
+    vertical = [(x * PX, 0, 3, 1, 0, 8) for x in range(100, 140, 4)]
+    rising = (110 * PX, 20 * PX, 2, 1, 0, 8)
+    falling = (200 * PX, -20 * PX, 2, -1, 0, 8)
+    # a falling shallow edge is keyed at the bottom of row 3, 80 px left
+    assert fm.list_key(falling) == 120 * PX
+    written, side, order = fm.write_pass([], vertical + [rising, falling], 256, [None, None])
+    assert written == vertical
+    assert side == [rising, falling]
+    assert order == vertical[:3] + [rising] + vertical[3:6] + [falling] + vertical[6:]
+    # once the store is full, shallow edges stay in the list
+    written, side, _ = fm.write_pass([], vertical + [rising, falling], 256, [vertical[0], None])
+    assert side[1] == rising and falling in written
+
+
+def test_side_entry_is_fed_ahead_of_the_first_larger_key():
+    vertical = [(x * PX, 0, 3, 1, 0, 8) for x in range(100, 140, 4)]
+    falling = (200 * PX, -20 * PX, 2, -1, 0, 8)
+    stepped = fm.step_entry(falling)
+    assert fm.list_key(stepped) == 40 * PX
+    written, side, order = fm.write_pass(vertical, [], 256, [falling, None])
+    assert written == vertical and side == [stepped, None]
+    assert order == [stepped] + vertical
+    # a side entry that ends in the group is dropped, and a tie goes to the released entry
+    ending = (108 * PX, 16 * PX, 2, 1, 0, 4)
+    rising = (60 * PX, 16 * PX, 2, 1, 0, 8)
+    written, side, order = fm.write_pass(vertical, [], 256, [ending, rising])
+    assert side == [None, fm.step_entry(rising)]
+    assert order == vertical[:7] + [fm.step_entry(rising)] + vertical[7:]
 
 
 def page(width, height, band, levels, groups):

@@ -6,7 +6,10 @@
 // the lane window rule to the written order and mark the next group unsorted
 // when a lane would see a crossing below one it has already released. An
 // unsorted group is run one row at a time from lists that sort passes have put
-// in exact order.
+// in exact order. Shallow edges move too far in a group for any window, so up
+// to SIDE_EDGES of them leave the list for a side store. A side entry is put
+// into the shadows' stream by key, and the list position it took there is kept,
+// so the next group reads it back into the crossing stream at that position.
 //
 // List entry: level [63:54], direction [53], j [52:51], rows left [50:40],
 // slope [39:24], xg [23:0] (signed 16.8).
@@ -47,12 +50,32 @@ module feg_edge_stepper
   output logic        idle
 );
 
-  localparam int FIFO_DEPTH = 10;
+  localparam int FIFO_DEPTH = 11;
   localparam int POINTER_BITS = $clog2(FIFO_DEPTH);
   localparam int WINDOW = SORT_WINDOW;
   localparam int SHADOW = SORT_WINDOW - 1;
   localparam int LIST_SIZE = 512;
   localparam int CROSSING_BITS = 42;
+  localparam int SIDE = SIDE_EDGES;
+  localparam int SIDE_BITS = (SIDE > 1) ? $clog2(SIDE) : 1;
+  localparam int SETTLE_BITS = $clog2(SIDE + 2);
+  localparam logic signed [15:0] SHALLOW_UP = 16'(SHALLOW_SLOPE);
+  localparam logic signed [15:0] SHALLOW_DOWN = -16'(SHALLOW_SLOPE);
+
+  function automatic logic is_shallow(input logic [15:0] slope);
+    return $signed(slope) >= SHALLOW_UP || $signed(slope) <= SHALLOW_DOWN;
+  endfunction
+
+  // A falling shallow edge is keyed by its x at the bottom of row 3, where it
+  // is leftmost, so its crossings never reach a lane late.
+  function automatic logic [23:0] list_key(input logic [23:0] xg, input logic [15:0] slope);
+    logic [23:0] key;
+    key = xg;
+    if ($signed(slope) <= SHALLOW_DOWN) begin
+      key = xg + {{6{slope[15]}}, slope, 2'b00};
+    end
+    return key;
+  endfunction
 
   // clamp a pixel index to the page
   function automatic logic [13:0] clamp_x(input logic signed [17:0] value, input logic [13:0] limit);
@@ -119,11 +142,11 @@ module feg_edge_stepper
   // Read pipeline registers
 
   logic        request_valid;
-  logic [8:0]  request_addr;
+  logic [9:0]  request_addr;
   logic        sram_valid;
-  logic [8:0]  sram_addr;
+  logic [9:0]  sram_addr;
   logic        r0_valid;
-  logic [8:0]  r0_addr;
+  logic [9:0]  r0_addr;
   logic [63:0] r0_data0;
   logic [63:0] r0_data1;
 
@@ -131,6 +154,7 @@ module feg_edge_stepper
   logic [63:0] r1_entry;
   logic [3:0]  r1_active;
   logic        r1_keep;
+  logic [23:0] r1_next_key;
   logic [13:0] r1_xl [4];
   logic [13:0] r1_xr [4];
 
@@ -148,21 +172,25 @@ module feg_edge_stepper
   // new edge register
   logic        new_valid;
   logic [63:0] new_entry;
+  logic [23:0] new_key;
   logic        take_edge;
   logic        take_group;
 
   // merge register
   logic        merge_valid;
   logic [63:0] merge_entry;
-  logic [13:0] merge_xl;
   logic [23:0] merge_key;
 
   // sort window: slot numbers in key order, entries and sort keys by slot
   logic [2:0]  window_slot [WINDOW];
   logic [63:0] window_entry [WINDOW];
-  logic [13:0] window_xl [WINDOW];
   logic [23:0] window_key [WINDOW];
+  logic [SIDE-1:0] window_above [WINDOW];
+  logic [WINDOW-1:0] window_shallow;
   logic [4:0]  window_count;
+  logic [2:0]  head_slot;
+  logic [23:0] head_key;
+  logic        pass_start;
 
   // write register and sort check
   logic        write_valid;
@@ -182,6 +210,51 @@ module feg_edge_stepper
   logic [3:0]  shadow_count [4];
   logic [13:0] shadow_released [4];
   logic        violation;
+
+  // side store: entries, their place in the list read now and in the next
+  // group, and what the settle cycles load from stage 1
+  logic [63:0]          side_entry [SIDE];
+  logic [SIDE-1:0]      side_valid;
+  logic [SIDE-1:0]      side_fresh;
+  logic [SIDE-1:0]      side_issued;
+  logic [SIDE-1:0]      side_fed;
+  logic [SIDE-1:0]      side_ending;
+  logic [9:0]           side_position [SIDE];
+  logic [SIDE_BITS-1:0] side_rank [SIDE];
+  logic [9:0]           side_next_position [SIDE];
+  logic [SIDE_BITS-1:0] side_next_rank [SIDE];
+  logic [23:0]          side_step_xg [SIDE];
+  logic [10:0]          side_step_rows [SIDE];
+  logic [23:0]          side_feed_key [SIDE];
+  logic [SIDE-1:0]      side_feed_after [SIDE];
+  logic [SIDE_BITS-1:0] feed_sequence;
+  logic [SETTLE_BITS-1:0] settle_count;
+  logic                 settle;
+  logic                 settle_load;
+  logic [SIDE_BITS-1:0] settle_slot;
+  logic                 side_waiting;
+  logic                 side_due;
+  logic [SIDE_BITS-1:0] side_pick;
+  logic                 issue_side;
+  logic                 issue_list;
+  logic [SIDE-1:0]      feed_pending;
+  logic [SIDE-1:0]      feed_due;
+  logic [SIDE_BITS-1:0] feed_pick;
+  logic                 feed_want;
+  logic                 head_diverts;
+  logic                 feed_valid;
+  logic                 divert;
+  logic [SIDE_BITS-1:0] side_free;
+  logic                 window_insert_raw;
+  logic                 window_release_raw;
+
+  // side entries in the read pipeline
+  logic                 request_side;
+  logic [SIDE_BITS-1:0] request_slot;
+  logic                 sram_side;
+  logic [SIDE_BITS-1:0] sram_slot;
+  logic                 r0_side;
+  logic [SIDE_BITS-1:0] r0_slot;
 
   //--------------------------------------------------------------------------
   // Crossings of the entry in R1
@@ -226,22 +299,22 @@ module feg_edge_stepper
       end
     end
 
-    read_drained = (!pass_read || read_addr == count_a) && !request_valid && !sram_valid && !r0_valid && !r1_valid;
+    read_drained = (!pass_read || read_addr == count_a) && !side_waiting && !settle && !request_valid && !sram_valid && !r0_valid && !r1_valid;
     n_done = !pass_take || (new_state == N_DONE && !new_valid);
     sources_done = read_drained && n_done && !merge_valid;
-    write_drained = !write_valid && !w1_valid;
-    pass_done = state == S_PASS && sources_done && window_count == '0 && write_drained && row_end_pending == '0;
+    write_drained = !write_valid && !feed_valid && !w1_valid;
+    pass_done = state == S_PASS && sources_done && window_count == '0 && write_drained && row_end_pending == '0 && feed_pending == '0;
   end
 
   // merge of stepped entries and new edges, ties to the stepped entry
   always_comb begin
     a_avail = r1_valid && r1_keep && lanes_ok;
-    a_key = pass_step ? r1_entry[23:0] : {10'b0, cross_xl[pass_row]};
+    a_key = pass_step ? r1_next_key : {10'b0, cross_xl[pass_row]};
     pick_a = 1'b0;
     pick_n = 1'b0;
-    if (state == S_PASS) begin
+    if (state == S_PASS && !feed_want) begin
       if (a_avail && new_valid) begin
-        pick_a = !($signed(new_entry[23:0]) < $signed(a_key));
+        pick_a = !($signed(new_key) < $signed(a_key));
         pick_n = !pick_a;
       end else if (a_avail) begin
         pick_a = n_done;
@@ -250,16 +323,18 @@ module feg_edge_stepper
       end
     end
 
-    advance = state == S_PASS && (!r1_valid || (lanes_ok && (!r1_keep || pick_a)));
-    issue = advance && pass_read && read_addr != count_a;
+    advance = state == S_PASS && !feed_want && (!r1_valid || (lanes_ok && (!r1_keep || pick_a)));
+    issue_side = advance && pass_read && side_due;
+    issue_list = advance && pass_read && !side_due && read_addr != count_a;
+    issue = issue_side || issue_list;
 
     // oldest read still in flight
     if (r0_valid) begin
-      rewind_addr = {1'b0, r0_addr};
+      rewind_addr = r0_addr;
     end else if (sram_valid) begin
-      rewind_addr = {1'b0, sram_addr};
+      rewind_addr = sram_addr;
     end else if (request_valid) begin
-      rewind_addr = {1'b0, request_addr};
+      rewind_addr = request_addr;
     end else begin
       rewind_addr = read_addr;
     end
@@ -445,7 +520,6 @@ module feg_edge_stepper
   end
 
   // per-pass counters
-  logic pass_start;
 
   assign pass_start = (state == S_IDLE && cmd_valid && cmd_kind == CMD_PAGE_START) || (pass_done && !(pass_step && !pass_write) && !overflow_now);
 
@@ -467,12 +541,12 @@ module feg_edge_stepper
         row_end_pending <= '0;
       end
     end else begin
-      if (issue) begin
+      if (issue_list) begin
         read_addr <= read_addr + 10'd1;
       end else if (!advance) begin
         read_addr <= rewind_addr;
       end
-      if (window_release && !overflow_now) begin
+      if (window_release && !overflow_now && !divert) begin
         count_b <= count_b + 10'd1;
       end
       row_end_pending <= row_end_pending & ~row_end_push;
@@ -484,26 +558,37 @@ module feg_edge_stepper
   //
   // A read that cannot move on is dropped with every younger one, and the
   // address goes back to the oldest of them. The list is not written during
-  // the pass, so reading it again is safe.
+  // the pass, so reading it again is safe. A side entry goes down the same
+  // pipeline in place of a read, just ahead of the list entry at its
+  // position, and is issued again if it is dropped.
 
   always_ff @(posedge clk) begin
     if (rst) begin
       request_valid <= 1'b0;
       sram_valid <= 1'b0;
       r0_valid <= 1'b0;
+      request_side <= 1'b0;
+      sram_side <= 1'b0;
+      r0_side <= 1'b0;
     end else begin
       request_valid <= issue;
       sram_valid <= request_valid && advance;
       r0_valid <= sram_valid && advance;
+      request_side <= issue_side;
+      sram_side <= request_side;
+      r0_side <= sram_side;
     end
   end
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      request_addr <= read_addr[8:0];
+      request_addr <= read_addr;
+      request_slot <= side_pick;
     end
     sram_addr <= request_addr;
+    sram_slot <= request_slot;
     r0_addr <= sram_addr;
+    r0_slot <= sram_slot;
   end
 
   // SRAM read data is captured on every cycle with no logic in front
@@ -512,7 +597,7 @@ module feg_edge_stepper
     r0_data1 <= el_rdata[127:64];
   end
 
-  // stage 1: step and cross the four rows
+  // stage 1: step and cross the four rows of a list entry or a side entry
   // With x(m) = xg + m * slope, row k runs from x(k) to x(k+1), so the low
   // end is x(k+1) for a falling edge and x(k) otherwise, and the high end is
   // the other one. A flat edge on a pixel boundary is the one case where the
@@ -530,9 +615,17 @@ module feg_edge_stepper
   logic [10:0] s1_next_rows;
   logic [13:0] s1_xl [4];
   logic [13:0] s1_xr [4];
+  logic signed [25:0] s1_x_eight;
+  logic        s1_falling_shallow;
 
   always_comb begin
-    s1_entry = list_a ? r0_data1 : r0_data0;
+    if (settle_load) begin
+      s1_entry = side_entry[settle_slot];
+    end else if (r0_side) begin
+      s1_entry = side_entry[r0_slot];
+    end else begin
+      s1_entry = list_a ? r0_data1 : r0_data0;
+    end
     s1_xg = 26'($signed(s1_entry[23:0]));
     s1_slope = 26'($signed(s1_entry[39:24]));
     s1_rows = s1_entry[50:40];
@@ -541,6 +634,8 @@ module feg_edge_stepper
     s1_next_rows = s1_rows - {8'b0, s1_skip};
     s1_falling = s1_entry[39];
     s1_flat = s1_entry[39:24] == '0 && s1_entry[7:0] == '0;
+    s1_falling_shallow = $signed(s1_entry[39:24]) <= SHALLOW_DOWN;
+    s1_x_eight = s1_xg + 26'sd8 * s1_slope;
 
     for (int m = 0; m < 5; m++) begin
       s1_x[m] = s1_xg + 26'(m) * s1_slope;
@@ -563,11 +658,14 @@ module feg_edge_stepper
     end
   end
 
+  // A side entry stays in the side store after a step pass, and joins the
+  // list in the first pass of a slow group.
   always_ff @(posedge clk) begin
     if (advance) begin
       if (pass_step) begin
         r1_entry <= {s1_entry[63:53], 2'b00, s1_next_rows, s1_entry[39:24], s1_x[4][23:0]};
-        r1_keep <= pass_write && s1_rows > {8'b0, s1_skip};
+        r1_keep <= pass_write && s1_rows > {8'b0, s1_skip} && !r0_side;
+        r1_next_key <= s1_falling_shallow ? s1_x_eight[23:0] : s1_x[4][23:0];
       end else begin
         r1_entry <= s1_entry;
         r1_keep <= pass_write;
@@ -576,6 +674,150 @@ module feg_edge_stepper
         r1_active[k] <= (2'(k) >= s1_j) && ({9'b0, 2'(k) - s1_j} < s1_rows);
         r1_xl[k] <= s1_xl[k];
         r1_xr[k] <= s1_xr[k];
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Side store
+  //
+  // The first cycles of every pass load each side entry through stage 1 while
+  // the read pipeline is still empty, and keep its step and the key of its
+  // next group. A step pass sends every side entry of the group just ahead of
+  // the list entry at its position, feeds the stepped entry to the shadows
+  // just ahead of the first released entry with a larger key, and keeps the
+  // list position it took there for the next group. Entries sharing a
+  // position go in the order they were fed.
+
+  always_comb begin
+    settle = settle_count != '0;
+    settle_load = settle_count > SETTLE_BITS'(1);
+    settle_slot = SIDE_BITS'(SIDE + 1 - int'(settle_count));
+
+    side_free = '0;
+    for (int i = SIDE - 1; i >= 0; i--) begin
+      if (!side_valid[i]) begin
+        side_free = SIDE_BITS'(i);
+      end
+    end
+
+    // side entry to issue next, the lowest rank among those due
+    side_waiting = 1'b0;
+    side_due = 1'b0;
+    side_pick = '0;
+    for (int i = 0; i < SIDE; i++) begin
+      if (side_valid[i] && !side_fresh[i] && !side_issued[i]) begin
+        side_waiting = 1'b1;
+        if (side_position[i] == read_addr && (!side_due || side_rank[i] < side_rank[side_pick])) begin
+          side_due = 1'b1;
+          side_pick = SIDE_BITS'(i);
+        end
+      end
+    end
+
+    // side entry to feed next, the smallest key among those due
+    feed_pick = '0;
+    for (int i = 0; i < SIDE; i++) begin
+      feed_pending[i] = pass_step && pass_write && side_valid[i] && !side_fresh[i] && !side_fed[i] && !side_ending[i];
+      feed_due[i] = feed_pending[i] && (window_count == '0 || window_above[head_slot][i]);
+    end
+    for (int i = 0; i < SIDE; i++) begin
+      if (feed_due[i] && (feed_due & side_feed_after[i]) == '0) begin
+        feed_pick = SIDE_BITS'(i);
+      end
+    end
+  end
+
+  logic [63:0] side_next [SIDE];
+
+  always_comb begin
+    for (int i = 0; i < SIDE; i++) begin
+      side_next[i] = {side_entry[i][63:53], 2'b00, side_step_rows[i], side_entry[i][39:24], side_step_xg[i]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_count <= '0;
+    end else if (pass_start) begin
+      settle_count <= SETTLE_BITS'(SIDE + 1);
+    end else if (settle) begin
+      settle_count <= settle_count - 1'b1;
+    end
+  end
+
+  // settle loads and the feed order
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SIDE; i++) begin
+      if (settle_load && settle_slot == SIDE_BITS'(i)) begin
+        side_step_xg[i] <= s1_x[4][23:0];
+        side_step_rows[i] <= s1_next_rows;
+        side_feed_key[i] <= s1_falling_shallow ? s1_x_eight[23:0] : s1_x[4][23:0];
+        side_ending[i] <= s1_rows <= {8'b0, s1_skip};
+      end
+      if (settle_count == SETTLE_BITS'(1)) begin
+        for (int j = 0; j < SIDE; j++) begin
+          side_feed_after[i][j] <= $signed(side_feed_key[j]) < $signed(side_feed_key[i]) || (side_feed_key[j] == side_feed_key[i] && j < i);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || (state == S_IDLE && cmd_valid && cmd_kind == CMD_PAGE_START)) begin
+      side_valid <= '0;
+      side_fresh <= '0;
+    end else begin
+      if (pass_done && pass_step) begin
+        side_valid <= side_valid & (side_fresh | ~side_ending);
+        side_fresh <= '0;
+      end else if (pass_done) begin
+        side_valid <= '0;
+      end
+      if (divert) begin
+        side_valid[side_free] <= 1'b1;
+        side_fresh[side_free] <= 1'b1;
+      end
+    end
+  end
+
+  // A side entry dropped from the read pipeline is issued again.
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      side_issued <= '0;
+      side_fed <= '0;
+      feed_sequence <= '0;
+    end else begin
+      for (int i = 0; i < SIDE; i++) begin
+        if (issue_side && side_pick == SIDE_BITS'(i)) begin
+          side_issued[i] <= 1'b1;
+        end else if (!advance && ((request_valid && request_side && request_slot == SIDE_BITS'(i)) || (sram_valid && sram_side && sram_slot == SIDE_BITS'(i)) || (r0_valid && r0_side && r0_slot == SIDE_BITS'(i)))) begin
+          side_issued[i] <= 1'b0;
+        end
+      end
+      if (feed_want) begin
+        side_fed[feed_pick] <= 1'b1;
+      end
+      if (feed_want || divert) begin
+        feed_sequence <= feed_sequence + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SIDE; i++) begin
+      if (divert && side_free == SIDE_BITS'(i)) begin
+        side_entry[i] <= window_entry[head_slot];
+      end else if (pass_done && pass_step && !side_fresh[i]) begin
+        side_entry[i] <= side_next[i];
+      end
+      if ((divert && side_free == SIDE_BITS'(i)) || (feed_want && feed_pick == SIDE_BITS'(i))) begin
+        side_next_position[i] <= count_b;
+        side_next_rank[i] <= feed_sequence;
+      end
+      if (pass_done && pass_step) begin
+        side_position[i] <= side_next_position[i];
+        side_rank[i] <= side_next_rank[i];
       end
     end
   end
@@ -672,6 +914,7 @@ module feg_edge_stepper
   always_ff @(posedge clk) begin
     if (take_edge) begin
       new_entry <= {cmd_data[61:52], cmd_data[51], cmd_data[50:49], cmd_data[48:38], cmd_data[15:0], command_xg};
+      new_key <= list_key(command_xg, cmd_data[15:0]);
     end
   end
 
@@ -682,17 +925,17 @@ module feg_edge_stepper
     if (rst) begin
       merge_valid <= 1'b0;
     end else begin
-      merge_valid <= pick_a || pick_n;
+      merge_valid <= feed_want ? merge_valid : pick_a || pick_n;
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick_a) begin
       merge_entry <= r1_entry;
-      merge_xl <= cross_xl[pass_row];
+      merge_key <= a_key;
     end else if (pick_n) begin
       merge_entry <= new_entry;
-      merge_xl <= '0;
+      merge_key <= new_key;
     end
   end
 
@@ -700,36 +943,43 @@ module feg_edge_stepper
   // Sort window
   //
   // Slot numbers are kept in key order in a shift array, and each slot holds
-  // its entry and, for sort passes, its row xl. A step pass keys by the
-  // entry's own xg, so only the sort key needs storage of its own. A new key
-  // goes behind every equal or smaller key, so ties leave in arrival order.
-  // When the window is full the head leaves in the same cycle and the new
-  // entry takes its slot. Inserts stop once the drain has begun, so while the
-  // window fills the free slot is always the count.
+  // its entry and its sort key: the list key in a step pass, the row xl in a
+  // sort pass. A new key goes behind every equal or smaller key, so ties leave
+  // in arrival order. When the window is full the head leaves in the same
+  // cycle and the new entry takes its slot. Inserts stop once the drain has
+  // begun, so while the window fills the free slot is always the count. Each
+  // slot also keeps whether its entry is shallow and, for each side entry,
+  // whether its key is above that entry's feed key, so the release needs no
+  // compare of its own.
 
   logic [WINDOW-1:0] slot_above;
   logic [WINDOW:0]   window_behind;
   logic [2:0]        window_free_slot;
-  logic [2:0]        head_slot;
-  logic [23:0]       head_key;
 
   always_comb begin
-    merge_key = pass_step ? merge_entry[23:0] : {10'b0, merge_xl};
     for (int i = 0; i < WINDOW; i++) begin
-      window_key[i] = pass_step ? window_entry[i][23:0] : {10'b0, window_xl[i]};
       slot_above[i] = $signed(window_key[i]) > $signed(merge_key);
     end
     head_slot = window_slot[0];
     head_key = window_key[head_slot];
 
-    window_insert = state == S_PASS && merge_valid;
-    window_release = state == S_PASS && window_count != '0 && ((window_insert && window_count == 5'(WINDOW)) || (!window_insert && sources_done));
+    window_insert_raw = state == S_PASS && merge_valid;
+    window_release_raw = state == S_PASS && window_count != '0 && ((window_insert_raw && window_count == 5'(WINDOW)) || (!window_insert_raw && sources_done));
+
+    // A shallow edge released in order goes to a free side slot instead of
+    // list B, and to the shadows as it is. A due feed takes the release's
+    // cycle, so the window holds.
+    head_diverts = pass_step && pass_write && window_shallow[head_slot] && side_valid != '1 && pass_clean && !(key_seen && $signed(head_key) < $signed(last_key));
+    feed_want = feed_due != '0 && (window_release_raw || (window_count == '0 && sources_done));
+    divert = window_release_raw && head_diverts && !feed_want;
+    window_insert = window_insert_raw && !feed_want;
+    window_release = window_release_raw && !feed_want;
     for (int i = 0; i < WINDOW; i++) begin
       window_behind[i] = (5'(i) >= window_count) || slot_above[window_slot[i]];
     end
     window_behind[WINDOW] = 1'b1;
     window_free_slot = (window_count == 5'(WINDOW)) ? head_slot : window_count[2:0];
-    overflow_now = window_release && count_b == 10'(LIST_SIZE);
+    overflow_now = window_release && !divert && count_b == 10'(LIST_SIZE);
   end
 
   always_ff @(posedge clk) begin
@@ -756,9 +1006,13 @@ module feg_edge_stepper
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < WINDOW; i++) begin
-      if (merge_valid && window_free_slot == 3'(i)) begin
+      if (window_insert && window_free_slot == 3'(i)) begin
         window_entry[i] <= merge_entry;
-        window_xl[i] <= merge_xl;
+        window_key[i] <= merge_key;
+        window_shallow[i] <= is_shallow(merge_entry[39:24]);
+        for (int j = 0; j < SIDE; j++) begin
+          window_above[i][j] <= $signed(merge_key) > $signed(side_feed_key[j]);
+        end
       end
     end
   end
@@ -779,8 +1033,10 @@ module feg_edge_stepper
   always_ff @(posedge clk) begin
     if (rst) begin
       write_valid <= 1'b0;
+      feed_valid <= 1'b0;
     end else begin
-      write_valid <= window_release && !overflow_now;
+      write_valid <= window_release && !overflow_now && !divert;
+      feed_valid <= feed_want || divert;
     end
   end
 
@@ -788,6 +1044,8 @@ module feg_edge_stepper
     if (window_release) begin
       write_addr <= count_b[8:0];
       write_data <= window_entry[head_slot];
+    end else if (feed_want) begin
+      write_data <= side_next[feed_pick];
     end
   end
 
@@ -828,7 +1086,7 @@ module feg_edge_stepper
     if (rst) begin
       w1_valid <= 1'b0;
     end else begin
-      w1_valid <= write_valid && pass_step;
+      w1_valid <= (write_valid || feed_valid) && pass_step;
     end
   end
 

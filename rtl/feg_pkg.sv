@@ -4,6 +4,12 @@ package feg_pkg;
   localparam int LEVEL_DEPTH = 12;
   localparam int SORT_WINDOW = 8;
 
+  // shallow edges: slope of at least 16 px a row (8.8), held by the stepper's side store
+  // The stepper loads its side entries in the first cycles of a pass, before the first read
+  // reaches them, so SIDE_EDGES must stay at 3 or below.
+  localparam int SHALLOW_SLOPE = 4096;
+  localparam int SIDE_EDGES = 2;
+
   // lane request kinds
   localparam logic [1:0] REQ_LEVEL = 2'd0;
   localparam logic [1:0] REQ_HASH = 2'd1;

@@ -453,7 +453,85 @@ module feg_edge_stepper_tb;
   //--------------------------------------------------------------------------
   // Unsorted group prediction from the written list
 
+  // list key: xg, or the x four rows down for a falling shallow edge
+  function automatic int entry_key(input logic [63:0] entry);
+    int slope;
+    slope = int'($signed(entry[39:24]));
+    if (slope <= -SHALLOW_SLOPE) begin
+      return int'($signed(entry[23:0])) + 4 * slope;
+    end
+    return int'($signed(entry[23:0]));
+  endfunction
+
+  // A fed side entry goes ahead of the first released entry with a larger
+  // key, so no written entry ahead of its position has a larger key, and two
+  // fed at one position go smaller key first, the lower slot on a tie.
+  function automatic bit feed_misplaced(input int list, input int count);
+    int key [SIDE_EDGES];
+    bit fed [SIDE_EDGES];
+    for (int i = 0; i < SIDE_EDGES; i++) begin
+      fed[i] = stepper.side_valid[i] && !stepper.side_fresh[i] && stepper.side_fed[i];
+      key[i] = entry_key(stepper.side_next[i]);
+    end
+    for (int i = 0; i < SIDE_EDGES; i++) begin
+      if (fed[i]) begin
+        for (int a = 0; a < int'(stepper.side_next_position[i]) && a < count; a++) begin
+          if (entry_key(list_mem[list][a]) > key[i]) begin
+            return 1'b1;
+          end
+        end
+        for (int j = 0; j < SIDE_EDGES; j++) begin
+          if (fed[j] && j != i && stepper.side_next_position[j] == stepper.side_next_position[i]
+              && stepper.side_next_rank[j] < stepper.side_next_rank[i] && (key[j] > key[i] || (key[j] == key[i] && j > i))) begin
+            return 1'b1;
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The lanes of the next group see the list with each side entry just ahead
+  // of the list entry at the position it was fed at, entries sharing a
+  // position in the order they were fed. A fresh entry goes on as it is, and
+  // the others stepped, unless they end in this group.
   function automatic bit list_unsorted(input int list, input int count);
+    logic [63:0] order [$];
+    int best;
+    bit taken [SIDE_EDGES];
+    for (int i = 0; i < SIDE_EDGES; i++) begin
+      taken[i] = !stepper.side_valid[i] || (!stepper.side_fresh[i] && !stepper.side_fed[i]);
+    end
+    order.delete();
+    for (int a = 0; a <= count; a++) begin
+      forever begin
+        best = -1;
+        for (int i = 0; i < SIDE_EDGES; i++) begin
+          if (!taken[i] && int'(stepper.side_next_position[i]) == a && (best < 0 || stepper.side_next_rank[i] < stepper.side_next_rank[best])) begin
+            best = i;
+          end
+        end
+        if (best < 0) begin
+          break;
+        end
+        order.push_back(stepper.side_fresh[best] ? stepper.side_entry[best] : stepper.side_next[best]);
+        taken[best] = 1'b1;
+      end
+      if (a < count) begin
+        order.push_back(list_mem[list][a]);
+      end
+    end
+    for (int i = 0; i < SIDE_EDGES; i++) begin
+      if (!taken[i]) begin
+        $display("BENCH FAIL side entry %0d has position %0d past the list's %0d entries (cycle %0d)", i,
+                 stepper.side_next_position[i], count, cycle);
+        $fatal(1, "bench failed");
+      end
+    end
+    return order_unsorted(order);
+  endfunction
+
+  function automatic bit order_unsorted(input logic [63:0] order [$]);
     int window [$];
     int released;
     int smallest;
@@ -468,11 +546,11 @@ module feg_edge_stepper_tb;
     for (int k = 0; k < 4; k++) begin
       window.delete();
       released = -1;
-      for (int a = 0; a < count; a++) begin
-        j = int'(list_mem[list][a][52:51]);
-        rows = int'(list_mem[list][a][50:40]);
-        slope = int'($signed(list_mem[list][a][39:24]));
-        xg = int'($signed(list_mem[list][a][23:0]));
+      for (int a = 0; a < order.size(); a++) begin
+        j = int'(order[a][52:51]);
+        rows = int'(order[a][50:40]);
+        slope = int'($signed(order[a][39:24]));
+        xg = int'($signed(order[a][23:0]));
         if (k >= j && k - j < rows) begin
           row_crossing(xg + k * slope, slope, xl, xr);
           if (xl < released) begin
@@ -512,6 +590,9 @@ module feg_edge_stepper_tb;
         fail("slow_group pulse outside a group decision");
       end
       if (stepper.pass_done && stepper.pass_step && stepper.pass_write && !stepper.overflow_now) begin
+        if (feed_misplaced(stepper.list_a ? 0 : 1, int'(stepper.count_b))) begin
+          fail($sformatf("group %0d: a side entry was fed out of key order", decisions));
+        end
         slow_predicted = list_unsorted(stepper.list_a ? 0 : 1, int'(stepper.count_b));
         if (decisions < MAX_GROUPS) begin
           group_slow[decisions] = slow_predicted;
