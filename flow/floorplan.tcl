@@ -59,7 +59,7 @@ foreach pad $io_south_pads {
 set die_width [expr {$position + $io_inner}]
 set core_left [expr {$io_inner + $core_ring_band}]
 
-# core height from utilization, never below the macro rows and spine
+# core height from the frozen die height
 foreach lib [$db getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} {
@@ -72,7 +72,6 @@ set core_right [expr {$die_width - $core_left}]
 set core_left [format %.3f [expr {ceil($core_left / $site_width - 1e-6) * $site_width}]]
 set core_bottom [format %.3f [expr {ceil(($io_inner + $core_ring_band) / $row_height - 1e-6) * $row_height}]]
 set core_width [format %.3f [expr {floor(($core_right - $core_left) / $site_width + 1e-6) * $site_width}]]
-set utilization_height [expr {($cell_area + $macro_area) / $core_utilization / $core_width}]
 set hash_height 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -80,9 +79,12 @@ foreach inst [$block getInsts] {
   }
 }
 set macro_least_height [expr {$south_row_pin_edge + $spine_least_height + $hash_height}]
-set core_height [expr {max($utilization_height, $macro_least_height)}]
-set core_height [format %.3f [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]]
-set die_height [expr {2.0 * ceil(($core_bottom + $core_height + $io_inner + $core_ring_band) / 2.0)}]
+set die_height $frozen_die_height
+set core_height [expr {$die_height - $core_bottom - $io_inner - $core_ring_band}]
+set core_height [format %.3f [expr {floor($core_height / $row_height + 1e-6) * $row_height}]]
+if {$core_height < $macro_least_height} {
+  error "floorplan: core of $core_height um under the $macro_least_height um that the macro rows need"
+}
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
@@ -100,7 +102,6 @@ set floorplan_utilization [expr {($cell_area + $macro_area) / ($core_width * $co
 set report [open $reports_dir/floorplan_size.rpt w]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
-puts $report [format "utilization_height_um %.2f" $utilization_height]
 puts $report [format "macro_least_height_um %.2f" $macro_least_height]
 puts $report [format "die_um %.2f %.2f" $die_width $die_height]
 puts $report [format "core_um %.2f %.2f %.2f %.2f" $core_left $core_bottom $core_right $core_top]

@@ -62,7 +62,11 @@ set io_east_pads {
 # core
 # The ring band between the core and the pads holds the core supply ring and the pad connections.
 set core_ring_band 75.0
-set core_utilization 0.52
+# The outline is frozen with the RTL: the south pad row sets the width, and 52% utilization of the
+# netlist at the freeze set the die height, 2,842 um. Later netlists fill the same core, up to
+# the utilization below.
+set frozen_die_height 2842.0
+set core_utilization_max 0.56
 
 # macro rows, in um from the core edges
 set macro_halo 10.0

@@ -16,7 +16,6 @@ SOUTH_ROW_HEIGHT = (180.0, 220.0)
 SOUTH_LEAST_GAP = 100.0
 CENTRE_TOLERANCE = 1.0
 OPEN_DEPTH = 100.0
-UTILIZATION_TOLERANCE = 0.01
 SCAN_CHAINS = 4
 # pass-through cells of repair trees: master prefix, input, output, inverting
 REPEATERS = [
@@ -195,23 +194,17 @@ def covers(outer, inner, slack=0.01):
 # checks
 
 def check_utilization(failures, report, settings, design):
-    target = setting_number(settings, "core_utilization")
+    frozen_height = setting_number(settings, "frozen_die_height")
+    most = setting_number(settings, "core_utilization_max")
     utilization = float(report["utilization"])
-    utilization_height = float(report["utilization_height_um"])
-    macro_height = float(report["macro_least_height_um"])
     die = [value / design["units"] for value in design["die"]]
     die_report = [float(value) for value in report["die_um"].split()]
     failures.check(abs(die[2] - die_report[0]) < 0.01 and abs(die[3] - die_report[1]) < 0.01,
                    f"die {die[2]:.2f} x {die[3]:.2f} um differs from the floorplan's {report['die_um']}")
-    if utilization_height >= macro_height:
-        failures.check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                       f"floorplan utilization {utilization:.3f}, target {target:.2f}")
-        return f"floorplan utilization {100 * utilization:.1f} % (target {100 * target:.0f} %)"
-    core_height = float(report["core_size_um"].split()[1])
-    failures.check(core_height < macro_height + 4.0,
-                   f"core {core_height:.2f} um tall, the macro rows need only {macro_height:.2f}")
-    return (f"floorplan utilization {100 * utilization:.1f} %: the macro rows and spine "
-            f"({macro_height:.1f} um) set the core height, not the {100 * target:.0f} % target")
+    failures.check(abs(die[3] - frozen_height) < 0.01,
+                   f"die {die[3]:.2f} um tall, the frozen outline is {frozen_height:.2f} um")
+    failures.check(utilization <= most, f"floorplan utilization {utilization:.3f}, at most {most:.2f}")
+    return f"floorplan utilization {100 * utilization:.1f} % in the frozen outline (at most {100 * most:.0f} %)"
 
 
 def find_macros(failures, design, macros):
@@ -510,7 +503,7 @@ def main():
             for line in handle:
                 name, _, value = line.strip().partition(" ")
                 report[name] = value
-        for key in ("utilization", "utilization_height_um", "macro_least_height_um", "die_um", "core_um",
+        for key in ("utilization", "macro_least_height_um", "die_um", "core_um",
                     "core_size_um"):
             if key not in report:
                 raise ValueError(f"{args.floorplan_report}: no {key}")
