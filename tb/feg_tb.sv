@@ -501,7 +501,7 @@ module feg_tb;
 
   // A dense page, measured over the window of groups that its meta data names. The window must
   // run at two crossings a cycle at least.
-  task automatic measure_page(input string name);
+  task automatic measure_page(input string name, input string prefix);
     logic [31:0] crossings_start;
     logic [31:0] cycles_start;
     logic [31:0] slow_start;
@@ -511,7 +511,9 @@ module feg_tb;
     logic [31:0] cycles_g1;
     int g1;
     int g2;
+    int groups_before;
     load_case(name);
+    groups_before = rx.group_ends;
     g1 = int'(meta[4]);
     g2 = int'(meta[5]);
     snapshot(1, 0);
@@ -522,26 +524,27 @@ module feg_tb;
     watch_output = 1;
     rx.last_transfer = $time;
 
-    wait_group_ends(g1 + 1);
+    wait_group_ends(groups_before + g1 + 1);
     snapshot(0, 0);
     crossings_g1 = snap_crossings;
     cycles_g1 = snap_cycles;
-    if (rx.group_ends > g2) fail("the window had passed before its first snapshot was read");
-    wait_group_ends(g2 + 1);
+    if (rx.group_ends > groups_before + g2) fail("the window had passed before its first snapshot was read");
+    wait_group_ends(groups_before + g2 + 1);
     snapshot(0, 0);
     window_crossings = snap_crossings - crossings_g1;
     window_cycles = snap_cycles - cycles_g1;
     $display("window GROUP_END %0d to %0d: %0d crossings in %0d cycles (%0d crossings expected)",
              g1, g2, window_crossings, window_cycles, meta[6]);
-    $display("FIGURE crossings_per_cycle %0.3f", ratio(window_crossings, window_cycles));
+    $display("FIGURE %scrossings_per_cycle %0.3f", prefix, ratio(window_crossings, window_cycles));
 
     wait_output_done();
     snapshot(1, 1);
     settle_and_check();
     check_irq_status(StatusPageDone, 7'h00, name);
-    $display("FIGURE cycles %0d", snap_cycles - cycles_start);
-    $display("FIGURE slow_groups %0d", snap_slow_groups - slow_start);
-    print_bank_requests("");
+    $display("FIGURE %scycles %0d", prefix, snap_cycles - cycles_start);
+    $display("FIGURE %sslow_groups %0d", prefix, snap_slow_groups - slow_start);
+    // Bank counts run from reset, so only the first page of a run gives them.
+    if (prefix == "") print_bank_requests(prefix);
     if (snap_crossings - crossings_start != meta[2][31:0])
       fail($sformatf("%s: the lanes took in %0d crossings, the page has %0d", name, snap_crossings - crossings_start, meta[2]));
     if (window_crossings < 50000) fail($sformatf("the window held only %0d crossings", window_crossings));
@@ -551,12 +554,14 @@ module feg_tb;
       fail($sformatf("%s: %0.3f crossings a cycle in the window, under 2.0", name, ratio(window_crossings, window_cycles)));
   endtask
 
+  // The sign-off bench runs the workload alone, so the page with shallow edges follows the dense one.
   task automatic test_workload();
-    measure_page("dense");
+    measure_page("dense", "");
+    measure_page("shallow", "shallow_");
   endtask
 
   task automatic test_shallow();
-    measure_page("shallow");
+    measure_page("shallow", "");
   endtask
 
   task automatic probe(input int lane, input int bank, input int address, output int cycles,
