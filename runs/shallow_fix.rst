@@ -64,4 +64,6 @@ Run: ``make signoff SIGNOFF_ARGS="--record -j 4"`` in a fresh clone of ``82ef1fc
 
 Every other check passed: slack in both modes at all corners, DRC, LVS, IR, equiv, rtl, gatesim, bench, coverage and the control-logic mutants. The new survivor changes which edges count as shallow, which moves only the rate and the count of slow groups. The sign-off bench holds twelve runs and the shallow page is not among them, so no run of the sign-off bench measures it. The better test is to measure the shallow page inside an existing sign-off run (the workload run, after the dense page), comparing its slow groups with the model and its rate with 2.0. That run was not made yet. The other four survivors are those of the frozen RTL (``runs/mutants.rst``).
 
-Not yet run: the test above, a whole sign-off run after it, and the release run.
+The workload run now measures the shallow page after the dense one (``59ad0c7``). A copy of the RTL whose window reads the slope's bit 12 inverted fails it (``shallow: 8 slow groups, 0 predicted``), where the dense page alone had passed that copy. ``signoff run --only bench,mutants`` on ``59ad0c7``: bench 18 of 18, mutants 26 of 30 (86.7%, at least 85%) and 16 of 20 in control logic (80%, at least 70%); the shallow-edge survivor is gone.
+
+Not yet run: a whole sign-off run of ``59ad0c7`` and the release run.
