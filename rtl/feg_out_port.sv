@@ -1,5 +1,5 @@
 // Output port: 32-bit records from the core sent as two 16-bit transfers.
-// Records cross to out_board_clk through an eight-record dual-clock FIFO.
+// Records cross to out_board_clk through a sixteen-record dual-clock FIFO (ADDR_BITS 4).
 // Each transition of the asynchronous out_credit pin returns eight records
 // of credit, and a record is started only while at least one is held.
 module feg_out_port (
