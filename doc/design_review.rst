@@ -154,8 +154,8 @@ The second review was run on the revised plan. Its first six rows below came fro
      - ``+test=stacks``
    * - Ordinary shallow edges (slope of 60 pixels a row) can mark a group unsorted
      - serious
-     - Not changed yet. A dense page with shallow edges runs at 1.006 crossings a cycle with 12 slow groups, half the target (``runs/throughput.rst``)
-     - ``+test=shallow``, which fails and stays in ``make bench`` as a known miss
+     - Fixed by the side store (``doc/plan.rst``, edge stepper; ``runs/shallow_fix.rst``): a falling shallow edge is keyed where it is leftmost in the group, and up to two shallow entries a pass are sent by list position. Before the change the dense page with shallow edges ran at 1.006 crossings a cycle with 12 slow groups; after it, 2.006 with none (``runs/throughput.rst``)
+     - ``+test=shallow`` in ``make bench``, and the sign-off bench's workload run, which measures the shallow page after the dense one
 
 Review of the layout and its records
 ------------------------------------
