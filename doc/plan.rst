@@ -224,7 +224,7 @@ A step pass reads list A and, for each entry, sends its crossing in row k to lan
 
 A lane sorts its crossings in a window of SORT_WINDOW entries, keyed by xl. A crossing leaves the window when the window is full, or when the row's end has arrived, always the smallest first (ties in arrival order). This works only while no crossing arrives with an xl below that of a crossing that has already left. While it writes list B, the stepper keeps a shadow of each lane's window for each of the next group's four rows: it feeds the shadow the xl of the written entries in write order and applies the same rule. If a shadow sees a crossing arrive below one that has already left, the next group is marked unsorted.
 
-The list is ordered by a list key. It is xg, except for a falling shallow edge (16 pixels a row or more), which is keyed by xg + 4 * slope, its x at the bottom of row 3, where it is leftmost in the group. The merge, the write window and the shadows use this key. Shallow edges move further in a group than a window can absorb, so the stepper holds up to SIDE_EDGES (2) of them in a side store. While a step pass writes list B, a shallow entry that the window releases in order goes to the lowest free side slot instead, as long as no entry has left out of order earlier in the pass, and it still reaches the shadows at that point. A side entry that carries on is stepped and fed to the shadows just ahead of the first released entry with a larger key. The stepper keeps the list position at which each side entry was fed, and in the next group it sends the entry's crossings just ahead of the list entry at that position, so the lanes see exactly the order that the shadows checked. For example, a falling edge at xg 200 px with a slope of -20 px a row is keyed at 120 px, and once stepped it is fed ahead of the first entry keyed above 40 px. Each lane FIFO of the stepper holds 11 entries.
+The list is ordered by a list key. It is xg, except for a falling shallow edge (16 pixels a row or more), which is keyed by xg + 4 * slope, its x at the bottom of row 3, where it is leftmost in the group (for an edge that ends sooner, the key lies beyond its last crossing). The merge, the write window and the shadows use this key. Shallow edges move further in a group than a window can absorb, so the stepper holds up to SIDE_EDGES (2) of them in a side store. While a step pass writes list B, a shallow entry that the window releases in order goes to the lowest free side slot instead, as long as no entry has left out of order earlier in the pass, and it still reaches the shadows at that point. A side entry that carries on is stepped and fed to the shadows just ahead of the first released entry with a larger key. The stepper keeps the list position at which each side entry was fed, and in the next group it sends the entry's crossings just ahead of the list entry at that position, so the lanes see exactly the order that the shadows checked. For example, a falling edge at xg 200 px with a slope of -20 px a row is keyed at 120 px, and once stepped it is fed ahead of the first entry keyed above 40 px. Each lane FIFO of the stepper holds 11 entries.
 
 An unsorted group is run one row at a time. It first takes its side entries into the list, where its first sort pass reads them. For row k, sort passes copy the list between A and B through the sort window, keyed by xl in row k, until a pass releases its entries in order. A run pass then sends row k's crossings to lane k alone. After row 3 a step pass writes the next list as usual. This path is exact and slow, and the number of groups that took it is counted (register SLOW_GROUPS). The dense page must not take it.
 

@@ -918,8 +918,7 @@ def full_touch_falling(page, row):
 # sort windows: crossings that arrive 7, 8 or 9 places late
 
 def sort_row(page, row, values):
-    # The right ends keep the edges' xg rising in list order too, so the list does not
-    # depend on whether new edges pass through the stepper's window.
+    # The right ends keep the edges' xg rising in list order too
     offset = row % 4
     rights = []
     for value in values:
