@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all test model-test units bench synth equivalence early signoff-quick signoff em-check cell-changes pad-table \
-  layer-check clean FORCE
+  layer-check antenna-strict clean FORCE
 
 RTL_FILES := $(shell cat rtl/files.f)
 TB_FILES := $(shell cat tb/feg_tb.f 2>/dev/null)
@@ -114,6 +114,21 @@ layer-check:
 	set -o pipefail; python3 scripts/check_layers.py $(LAYER_DEF) --tech-lef $(PLATFORM_LEF)/sg13g2_tech.lef \
 	  --pad-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef --pad-lef $(PLATFORM_LEF)/bondpad_70x70.lef \
 	  | tee $(LAYER_DIR)/layers.txt
+
+# The kit's antenna deck, made stricter at run time so that a net counts as protected only by a
+# diode on it, and not by a driver that only a higher metal joins. About an hour on the final GDS.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR := build/antenna
+ANTENNA_GDS ?= build/gds/feg_chip.gds
+
+antenna-strict:
+	@mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	rm -f $(ANTENNA_DIR)/strict.lyrdb
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=feg_chip \
+	  -rd report=$(abspath $(ANTENNA_DIR))/strict.lyrdb -rd threads=4 > $(ANTENNA_DIR)/strict.log 2>&1
+	python3 scripts/count_markers.py $(ANTENNA_DIR)/strict.lyrdb --min-categories 31
 
 # Full sign-off from a clean checkout. Every stage reruns only when its inputs' content changed,
 # so this builds the chip from synthesis to GDS, with the ECO stage, and writes the hand-off views.
