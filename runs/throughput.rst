@@ -35,12 +35,12 @@ Larger bands, which cut the DEF bursts at band starts in half, changed nothing (
      - 4
      - 2.007
 
-The last row is the design now. It costs about 1,800 flip-flops more than the first. The margin over the target is 0.35%, which is small: a run of the sign-off command's bench check must confirm it, and a lane that is slower on some page would miss it.
+The last row was the design until the side store (below), which also took the stepper lane FIFOs to 11 entries. It costs about 1,800 flip-flops more than the first. The margin over the target was 0.35%, which is small, and a lane that is slower on some page would miss it.
 
 Dense page with shallow edges
 -----------------------------
 
-Run: top-level testbench, ``+test=workload``, seed 1, on the RTL of commit ``976981d``, with the files of case ``shallow`` in place of ``dense`` in a scratch copy of ``tests/cases``. The testbench now has a run of its own for this page, ``+test=shallow`` (the last run of ``make bench``), which gives the same figures and fails on the rate: ``BENCH FAIL: shallow: 1.006 crossings a cycle in the window, under 2.0``. It stays in the bench as a known miss until the RTL is changed. The sign-off bench holds its maximum of twelve runs, so this run is not among them. The case is the dense page with four of its translucent stripes turned by about one degree, two each way, so that their long sides are edges of 53 to 67 pixels a row. It stays within the limits of the dense page (0.11 spans and 0.14 output records a crossing, 58,122 crossings in the window). A second run of the same kind, with a monitor bound into the edge stepper, logged the length of every pass and gave the same figures.
+Run: top-level testbench, ``+test=workload``, seed 1, on the RTL of commit ``976981d``, with the files of case ``shallow`` in place of ``dense`` in a scratch copy of ``tests/cases``. The testbench now has a run of its own for this page, ``+test=shallow`` (the last run of ``make bench``), which gave the same figures and failed on the rate: ``BENCH FAIL: shallow: 1.006 crossings a cycle in the window, under 2.0``. It was kept in the bench as a known miss until the RTL change below. The case is the dense page with four of its translucent stripes turned by about one degree, two each way, so that their long sides are edges of 53 to 67 pixels a row. It stays within the limits of the dense page (0.11 spans and 0.14 output records a crossing, 58,122 crossings in the window). A second run of the same kind, with a monitor bound into the edge stepper, logged the length of every pass and gave the same figures.
 
 ::
 
@@ -102,4 +102,33 @@ The groups are marked unsorted for two reasons, both found by replaying the step
 * The list is keyed by xg, the x at the top of the group's first row, but a falling shallow edge crosses row k between (k+1) x 59 and (k+1) x 67 pixels further left. A row of this page has a crossing about every 16 pixels, so the edge's crossing reaches the lane behind 9 to 59 larger ones, more than the seven places that the lane's window absorbs. This marks groups 3, 4, 8 to 10 and 39 to 44.
 * Stepping a rising shallow edge by four rows moves its key 258 pixels right, ahead of its neighbours in the list that the stepper reads. The merge with the next group's new edges compares each new edge with that key, so the 36 new edges of a text block at x 2,910 to 3,095 go ahead of the stepped entries behind it. The write window moves those entries up by only seven places, and one of them reaches lane 3 behind 33 larger crossings. This marks group 32.
 
-The RTL is frozen, so the page stays a known miss. The testbench has no run for it yet, so ``make bench`` does not run it. The workload test itself does not judge the rate, only sign-off's bench figure does. Only seed 1 was run.
+On the frozen RTL the page was a miss of the sustained rate. Only seed 1 was run.
+
+With the side store
+-------------------
+
+The side store (``shallow_fix.rst``) keys a falling shallow edge where it is leftmost and sends up to two shallow entries a pass by list position, and the stepper lane FIFOs hold 11 entries. The sign-off bench's workload run now measures the shallow page after the dense one, and fails if either page's slow groups differ from the model's prediction or its rate is under 2.0. These figures are from that run in the final sign-off run of the clean build of ``1b4452f`` (seed 1)::
+
+   case dense: 1608 records, 12978 expected words, 61630 crossings
+   window GROUP_END 3 to 54: 56511 crossings in 28056 cycles (57692 crossings expected)
+   FIGURE crossings_per_cycle 2.014
+   FIGURE slow_groups 0
+   case shallow: 1598 records, 13507 expected words, 62066 crossings
+   window GROUP_END 3 to 54: 56929 crossings in 28382 cycles (58122 crossings expected)
+   FIGURE shallow_crossings_per_cycle 2.006
+   FIGURE shallow_slow_groups 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - page
+     - before (``e9d805b``)
+     - with the side store (``1b4452f``)
+   * - dense
+     - 2.007, no slow group
+     - 2.014, no slow group
+   * - shallow
+     - 1.006, 12 slow groups
+     - 2.006, no slow group
+
+The margins over the target are 0.7% on the dense page and 0.3% on the shallow page, still small. ``+test=shallow`` in ``make bench`` (continuous integration, ``.ci/run`` on a fresh clone of ``80374b3``) passes at 2.006 with no slow group (28,381 cycles in the window, against 28,382 in the workload run).
