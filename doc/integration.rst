@@ -284,7 +284,7 @@ The chip has four scan chains, which shift at 25 MHz on clk. With test_mode high
      - in_data[3]
      - out_data[3]
 
-For shift, the tester holds test_mode and scan_en high, rst_n high, spi_cs_n high, and in_clk, out_board_clk and spi_sclk low, as the shift simulation does. clk runs with a 40 ns period. The tester changes its inputs 15 to 20 ns after the rising edge of clk, and every output is valid from 10 ns before the next rising edge. A chain brings its first bit out after exactly its length in cycles. The placement stage writes every chain, in shift order, to ``build/pnr/results/scan_chains.txt`` (5,274 or 5,275 flops a chain in the routed chip of commit ``6641c83``).
+For shift, the tester holds test_mode and scan_en high, rst_n high, spi_cs_n high, and in_clk, out_board_clk and spi_sclk low, as the shift simulation does. clk runs with a 40 ns period. The tester changes its inputs 15 to 20 ns after the rising edge of clk, and every output is valid from 10 ns before the next rising edge. A chain brings its first bit out after exactly its length in cycles. The placement stage writes every chain, in shift order, to ``build/pnr/results/scan_chains.txt`` (5,435 or 5,436 flops a chain in the routed chip of the release build of ``1b4452f``).
 
 The SPI read data flop, which runs on the falling edge, is in no chain. The SRAMs are not in the chains, and their BIST ports are tied off. Only the shift is constrained and simulated, and the project has no capture mode and no test patterns.
 
@@ -328,5 +328,7 @@ Views
      - ``build/views/feg_chip_func.sdc``, ``build/views/feg_chip_shift.sdc``
      - functional and scan shift
      - the constraints of each mode
+
+The GDS is the one that the finish stage streams and sign-off reads. The netlists and the LEF abstract are written from the routed database after the ECO (``flow/views.tcl``), with the fill cells left out of the netlists. The SPEF files come from ``flow/extract.tcl``, the extraction that the flow's own timing reports use. The SDC files are the timer's copy of each mode's constraints after it has read them. Each timing model is written by ``flow/views_timing.tcl`` in a session of its own, with only its corner's libraries and SPEF loaded, because with several corners loaded the fast model would get the slow corner's delays and hide hold misses at the board or SoC. The models are written without the board's driving cell on the clock ports, which would otherwise go into every arc. In the release build the clock-to-output of out_data[0] at the smallest load reads 4.97 ns in the slow model, 3.03 ns in the typical and 2.11 ns in the fast one.
 
 The kit characterizes its SRAMs at -55 C for the fast corner, so the fast views time the SRAMs at -55 C and the rest of the chip at -40 C.

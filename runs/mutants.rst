@@ -88,3 +88,22 @@ Third run, stopped
 Run: ``signoff run signoff/feg_chip.toml --only mutants -j 2`` on the working tree on top of ``9e506bf`` (testbench with the checks above), 2026-12-21. It was stopped after about a minute, during its proofs, because its two proof processes held 3.4 GB each and the run 7.6 GB in all, over the 6 GB that a job may take on this machine. It gave no verdict, so the figures above from ``c740b1c`` stand. With the probe run's new check the control-logic draw should gain mutant 90 (17 of 20), but no run has shown that yet. A run with ``-j 1`` would hold one proof at a time.
 
 On the RTL, all twelve runs pass in Verilator (27 to 32 s for all twelve, four at a time, on a loaded machine; the probe run grew by about 0.4 s) and in the simulator that ``make bench`` uses.
+
+Release run
+-----------
+
+Run: the mutant check of the whole sign-off run of the clean build of ``1b4452f`` (``runs/release.rst``), with the side store in the RTL and the shallow page in the workload run. It caught 26 of 30 over all modules (86.7%, at least 85%) and 16 of 20 in control logic (80%, at least 70%). Its draw is not the same as that of ``c740b1c``: one survivor has another number and one is new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - finding
+   * - 0, 12, 15, 18, 97, 100
+     - the same faults as the survivors of the second run above, with the same findings
+   * - 106 (lane 3's overflow condition, ``!job_in_valid`` held true)
+     - the same fault as 107 of the second run (lane 3, ``rtl/feg_lane.sv`` line 685), with another number in this draw
+   * - 112 (level bank 0's ``access_valid`` loses its datapath reset)
+     - Equivalent for every legal reset. The bank's input register ``in_valid`` is cleared by the same reset, so in the copy ``access_valid`` is low from the second reset cycle on, and ``rsp_valid`` is held low throughout the reset. Only a datapath reset of exactly one cycle would let a stale response out. An abort holds the datapath in reset for five cycles, CONTROL.core_reset holds it for at least one SPI frame, and rst_n must stay low for at least 40 cycles of clk (integration notes, Power-up and reset).
+
+No new test was written for 112, since no legal input tells the copy from the RTL. This was found by reading the RTL, and no copy was simulated.

@@ -186,3 +186,43 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0 (router); 0 (sign-off drc)
      - 87,624
      - ``signoff_final.rst``
+   * - side store, layout in the frozen outline
+     - ``acb30f3``
+     - GDS with seal ring and fill, flow's corner reports after the ECO
+     - +0.075 (func slow, sign-off extraction)
+     - 0.000
+     - +0.125 (fast)
+     - 1,770 edges over adjusted capacity, all with free tracks
+     - 0 (router)
+     - 89,854
+     - ``shallow_fix.rst``
+   * - side store, whole sign-off with --record from a fresh clone (FAIL: mutants 25 of 30)
+     - ``82ef1fc``
+     - GDS, views, project checks, full sign-off
+     - +0.069 (func slow, sign-off)
+     - 0.000
+     - +0.125 (fast, sign-off)
+     - 1,770 edges over adjusted capacity, all with free tracks
+     - 0 (router); 0 (sign-off drc)
+     - 89,826 (sign-off size check)
+     - ``shallow_fix.rst``
+   * - shallow page in the workload run; sign-off ``--only bench,mutants`` (26 of 30, 16 of 20)
+     - ``59ad0c7``
+     - simulation only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``shallow_fix.rst``
+   * - release build from a fresh clone, whole sign-off with --record (OPEN: routing 'tool:' row only)
+     - ``1b4452f``
+     - GDS, views, project checks, full sign-off, grid current check
+     - +0.069 (func slow, sign-off; +0.586 between registers)
+     - 0.000
+     - +0.125 (fast, sign-off)
+     - 1,770 edges over adjusted capacity, all with free tracks
+     - 0 (router); 0 (sign-off drc)
+     - 89,826 (sign-off size check)
+     - ``release.rst``

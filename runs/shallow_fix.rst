@@ -1,7 +1,7 @@
 Shallow edges: side store
 =========================
 
-The dense page with shallow edges (``+test=shallow``, ``runs/throughput.rst``) ran at 1.006 crossings a cycle with 12 slow groups on the frozen RTL, half the sustained rate. That failing test is the reason for this RTL change. The figures below are from this branch (``shallow-side-store``), which has not had a full sign-off run yet.
+The dense page with shallow edges (``+test=shallow``, ``runs/throughput.rst``) ran at 1.006 crossings a cycle with 12 slow groups on the frozen RTL, half the sustained rate. That failing test is the reason for this RTL change. The figures below are from the branch ``shallow-side-store`` before its merge. The whole sign-off run of the merged RTL is in ``release.rst``.
 
 Cause
 -----
@@ -66,4 +66,4 @@ Every other check passed: slack in both modes at all corners, DRC, LVS, IR, equi
 
 The workload run now measures the shallow page after the dense one (``59ad0c7``). A copy of the RTL whose window reads the slope's bit 12 inverted fails it (``shallow: 8 slow groups, 0 predicted``), where the dense page alone had passed that copy. ``signoff run --only bench,mutants`` on ``59ad0c7``: bench 18 of 18, mutants 26 of 30 (86.7%, at least 85%) and 16 of 20 in control logic (80%, at least 70%); the shallow-edge survivor is gone.
 
-Not yet run: a whole sign-off run of ``59ad0c7`` and the release run.
+The branch was merged at ``84cb22e``. The whole sign-off run of ``1b4452f``, which has the same RTL apart from one comment, gave SIGNOFF OPEN with only the top-layer 'tool:' row open, mutants 26 of 30 and 16 of 20 (``release.rst``).
