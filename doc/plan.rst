@@ -342,4 +342,4 @@ The floorplan and the power grid are derived in ``floorplan.rst``. The die is 3,
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``c740b1c``. At that commit the top-level testbench passes all twelve runs, the sign-off coverage check passes (90% of lines and branches) and the mutant check passes (86.7% and 80% of the draws). From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and the coverage check runs in continuous integration. Clock gating is a synthesis setting and left the RTL unchanged.
+The RTL is frozen at commit ``c740b1c``. At that commit the top-level testbench passes all twelve runs, the sign-off coverage check passes (90% of lines and branches) and the mutant check passes (86.7% and 80% of the draws). From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and the coverage check runs in continuous integration. Clock gating is a synthesis setting and left the RTL unchanged. Since the freeze, one change had such a reason: the side store of the edge stepper (section Edge stepper and sorting), for the failing test of the dense page with shallow edges, which ran at 1.006 crossings a cycle. The release is built from commit ``1b4452f``, which also corrects a comment of the output port.
