@@ -179,7 +179,18 @@ Antenna, stricter deck
 Release run
 -----------
 
-The release run, ``signoff run signoff/feg_chip.toml --release -j 4``, runs on a clean build of ``make signoff`` from a fresh clone of the commit that adds this section. Its verdict is written here once it has ended.
+Run: ``make signoff SIGNOFF_ARGS="--release -j 4"`` in a fresh clone of ``7c6f46a``, with ``build/`` linked to a new, empty folder, 2026-12-21. The commits between ``1b4452f`` and ``7c6f46a`` change no design input (documents, run records, a comment of the case generator, CI's comments and the ``antenna-strict`` target). The make call rebuilt the chip from synthesis to GDS, wrote the six views, ran the project's checks (all passed, with the same figures as above: views' func setup +0.075, +0.308 and +0.468 ns, 35 south pads in order, layer check as above), then the release run, and last the grid current check (passes, worst item 0.767 of its limit). It took 130 minutes, the release run 111 of them. A release run started on the build of ``1b4452f`` the day before was cut off by a machine stop and gave no verdict; this is the one release run that ended.
+
+::
+
+   FAIL  routing      5 of 6 items passed, 4629 s
+           fail top_layer: 40 nets above Metal5: clk on TopMetal2 at 1726.000 2737.000 um, in_clk on TopMetal2
+           at 1160.000 105.000 um, in_data[0] on TopMetal2 at 360.000 105.000 um, ... and 35 more [open: tool: ...]
+   PASS  record       39 of 39 items passed, 0 s
+   figures: ... setup_slack_ns=0.069392 hold_slack_ns=0.12466 synth_cells=89826 power_mw=129.35 die_area_um2=9.8049e+06
+   SIGNOFF FAIL feg_chip (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+Under ``--release`` a pending row no longer makes a check open: the release bars allow nothing open, so the routing top-layer item, a 'tool:' row that ``make layer-check`` stands in for, fails the release. Every other check passed: lock, design, size, structure, placement, antenna, equiv, grid, bench, crossings, coverage, parasitics, electrical, corners, slack (36 of 36), exceptions, constrained, sdc, clocks, power, macros, rtl, ir, drc (3 of 3), gatesim (24 of 24), lvs (24 of 24), mutants (26 of 30 and 16 of 20, the same survivors as in ``mutants.rst``), goals and record. The record check compared this build's main figures with ``runs/signoff.csv`` from the build of ``1b4452f`` and found all 39 within 2%, so the rebuilt layout gives the recorded figures. The release is therefore not signed off by the command: its one failing item is the 'tool:' row above, and the design's own figures meet every limit.
 
 Not run
 -------

@@ -226,3 +226,13 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0 (router); 0 (sign-off drc)
      - 89,826 (sign-off size check)
      - ``release.rst``
+   * - release run: fresh clone, ``make signoff`` with --release (FAIL: routing 'tool:' row only; record 39 of 39 within 2%)
+     - ``7c6f46a``
+     - GDS, views, project checks, release sign-off, grid current check
+     - +0.069 (func slow, sign-off; +0.586 between registers)
+     - 0.000
+     - +0.125 (fast, sign-off)
+     - 1,770 edges over adjusted capacity, all with free tracks
+     - 0 (router); 0 (sign-off drc)
+     - 89,826 (sign-off size check)
+     - ``release.rst``
