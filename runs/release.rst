@@ -190,7 +190,7 @@ Run: ``make signoff SIGNOFF_ARGS="--release -j 4"`` in a fresh clone of ``7c6f46
    figures: ... setup_slack_ns=0.069392 hold_slack_ns=0.12466 synth_cells=89826 power_mw=129.35 die_area_um2=9.8049e+06
    SIGNOFF FAIL feg_chip (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
 
-Under ``--release`` a pending row no longer makes a check open: the release bars allow nothing open, so the routing top-layer item, a 'tool:' row that ``make layer-check`` stands in for, fails the release. Every other check passed: lock, design, size, structure, placement, antenna, equiv, grid, bench, crossings, coverage, parasitics, electrical, corners, slack (36 of 36), exceptions, constrained, sdc, clocks, power, macros, rtl, ir, drc (3 of 3), gatesim (24 of 24), lvs (24 of 24), mutants (26 of 30 and 16 of 20, the same survivors as in ``mutants.rst``), goals and record. The record check compared this build's main figures with ``runs/signoff.csv`` from the build of ``1b4452f`` and found all 39 within 2%, so the rebuilt layout gives the recorded figures. The release is therefore not signed off by the command: its one failing item is the 'tool:' row above, and the design's own figures meet every limit.
+Under ``--release`` a pending row no longer makes a check open: the release bars allow nothing open, so the routing top-layer item, a 'tool:' row that ``make layer-check`` stands in for, fails the release. Every other check passed: lock, design, size, structure, placement, antenna, equiv, grid, bench, crossings, coverage, parasitics, electrical, corners, slack (36 of 36), exceptions, constrained, sdc, clocks, power, macros, rtl, ir, drc (3 of 3), gatesim (24 of 24), lvs (24 of 24), mutants (26 of 30 and 16 of 20, the same survivors as in ``mutants.rst``), goals and record. The record check compared this build's main figures with ``runs/signoff.csv`` from the build of ``1b4452f`` and found all 39 within 2%; the 37 figures that the run prints on its ``figures:`` line equal those of ``runs/signoff.csv`` to the printed precision, so the rebuild gives the recorded layout's figures. The release is therefore not signed off by the command: its one failing item is the 'tool:' row above, and the design's own figures meet every limit.
 
 ``make antenna-strict`` ran again on the GDS of this rebuild, beside nothing else (16:22 to 17:27, 4 threads, 5.2 GB at most)::
 
