@@ -3,4 +3,7 @@
 # The tree builder otherwise spends skew on data paths, which would move the port registers away
 # from their clock's mean arrival.
 # A clock gate whose registers lie apart is copied beside each group, where the copies can be proved.
-set cts_tool_args [list -max_skew $cts_max_skew -clone_clock_gates]
+# Left to the libraries' pace, leaves aim at 84 ps at the registers and drive three pins on average,
+# with a large buffer each. 150 ps at the slow corner is about 100 ps at typical, under the sign-off
+# limit of 150 ps there, and lets a leaf drive up to the fanout limit.
+set cts_tool_args [list -max_skew $cts_max_skew -clone_clock_gates -max_slew 0.15]

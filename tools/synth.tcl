@@ -35,7 +35,9 @@ read_sdc -read_dir /opt/signoff $root/constraints/feg_func.sdc
 # a bit. The gate with a scan enable is used, since every gated register sits in a scan chain and
 # the scan stage ties the gate's SCE pin to scan_en.
 # The output registers stay ungated, so that they and the forwarded clock hang on the same leaves.
-set_clock_gating -cells sg13g2_slgcp_1 -except {u_core.u_out_port.out_data*}
+# Enables of one or two bits get a gate too: an idle register's clock pin takes about twice the
+# gate's own energy a cycle.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 1 -except {u_core.u_out_port.out_data*}
 
 synthesize -effort medium -stages $out/stages
 write_netlist -flat $out/feg_chip.v
