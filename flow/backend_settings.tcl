@@ -18,12 +18,19 @@ set backend_threads 8
 # clock trees
 # The kit's Liberty allows a fanout of 8 on every pin, clock pins included.
 set cts_cluster_size 8
-set cts_cluster_diameter 60
+# Leaves of up to the fanout limit at the relaxed slew aim of the tree stage need a little more room.
+set cts_cluster_diameter 80
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_trunk_buffer sg13g2_buf_16
 set cts_max_skew 0.06
-# A copy of a clock gate drives at most this many registers, within twice the cluster diameter.
-set gate_cluster_size 4
+# A copy of a clock gate drives at most the fanout limit. Its load, register clock pins and wire
+# over the cluster's half perimeter, stays under 30 fF: the gate's rising edge at typical grows by
+# 4.3 ps a fF, and the sign-off limit on clock pins is 150 ps there. Release 1.0's copies of four
+# registers within 120 um came to 31.5 fF on this estimate at most, and 125 ps at sign-off.
+set gate_cluster_size 8
+set gate_load_limit 0.030
+set clock_pin_load 0.003
+set gate_wire_load 0.00019
 set clock_pad_pattern u_pad_clk
 set out_clock_pad u_pad_out_clk
 set out_port_registers {u_core.u_out_port.out_data* u_core.u_out_port.out_valid*}
@@ -31,6 +38,12 @@ set spi_miso_register {u_core.u_spi.spi_miso$_DFF_NP0_}
 # Trunk buffers of clk, from the channel between the hash banks down to the core centre, in um
 # below the spine's top edge.
 set trunk_steps {12.0 420.0 830.0}
+
+# After routing, the clk registers are brought within this window below the latest arrival, at
+# the slow corner on extracted wires, by delay cells of about these delays there (driving one
+# clock pin) on the inputs of the gates and leaf buffers that come early.
+set clock_balance_window 0.26
+set clock_delay_cells {sg13g2_buf_1 0.13 sg13g2_dlygate4sd1_1 0.24 sg13g2_dlygate4sd2_1 0.32}
 
 # timing repair
 set setup_margin 0.0

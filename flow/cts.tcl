@@ -59,10 +59,12 @@ foreach port {in_clk out_board_clk spi_sclk} {
 }
 # clock gate clusters
 # The registers behind one clock gate share an enable, not a place, and can lie a millimetre
-# apart. Each gate is copied so that every copy clocks at most a leaf cluster of registers
-# close together, and sits at their centre. The gates then are sinks of the port's tree, which
-# balances their delay against the ungated registers, and need no tree of their own.
-proc split_cluster {pins limit span} {
+# apart. Each gate is copied so that every copy clocks a leaf cluster of registers close together,
+# and sits at their centre. The gates then are sinks of the port's tree, which balances their
+# delay against the ungated registers, and need no tree of their own. A cluster is split until it
+# keeps to the fanout limit and its estimated load keeps the gate's edge within the clock slew
+# limit.
+proc split_cluster {pins} {
   set xs {}
   set ys {}
   foreach pin $pins {
@@ -72,7 +74,9 @@ proc split_cluster {pins limit span} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $pins] <= $limit && $width + $height <= $span} {
+  set span [expr {double($width + $height) / $::dbu}]
+  set load [expr {[llength $pins] * $::clock_pin_load + $span * $::gate_wire_load}]
+  if {[llength $pins] <= $::gate_cluster_size && $load <= $::gate_load_limit} {
     return [list $pins]
   }
   set keyed {}
@@ -81,8 +85,8 @@ proc split_cluster {pins limit span} {
   }
   set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-    [split_cluster [lrange $sorted $half end] $limit $span]]
+  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]]] \
+    [split_cluster [lrange $sorted $half end]]]
 }
 
 proc place_at_centre {inst pins} {
@@ -97,7 +101,6 @@ proc place_at_centre {inst pins} {
   $inst setPlacementStatus PLACED
 }
 
-set gate_span [expr {round(2 * $cts_cluster_diameter * $dbu)}]
 set gate_copies 0
 set gates 0
 foreach inst [$block getInsts] {
@@ -112,7 +115,7 @@ foreach inst [$block getInsts] {
       lappend sinks $iterm
     }
   }
-  set clusters [split_cluster $sinks $gate_cluster_size $gate_span]
+  set clusters [split_cluster $sinks]
   place_at_centre $inst [lindex $clusters 0]
   set index 0
   foreach cluster [lrange $clusters 1 end] {

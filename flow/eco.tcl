@@ -32,6 +32,102 @@ set eco_cap_margin $cap_margin
 
 remove_fillers
 global_route -start_incremental
+
+# clk balance
+# The tree is balanced on estimated wires, and on extracted ones the arrivals at the clk registers
+# spread wider. A clock gate or leaf buffer with registers before the window that ends at the
+# latest arrival gets a delay cell on its clock input, as long as its latest register stays
+# inside the window.
+proc clk_origin {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $::clock_gate_cell} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
+# arrivals at the clk registers, with the gate or leaf buffer that drives each, and the leaf
+# buffer in front of each gate
+set arrival [dict create]
+set registers_of [dict create]
+set leaf_of_gate [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getName] eq $clock_gate_cell} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [clk_origin [$clock_pin getNet]] ne $clock_pad_pattern} {
+    continue
+  }
+  set edge [expr {[falling_edge $inst] ? "fall" : "rise"}]
+  set time [get_property [get_pins [$inst getName]/CLK] arrival_max_$edge]
+  if {$time eq "" || $time > 1e20} {
+    error "eco: no arrival at [$inst getName]/CLK"
+  }
+  dict set arrival [$inst getName] $time
+  set driver [[[$clock_pin getNet] getFirstOutput] getInst]
+  dict lappend registers_of [$driver getName] [$inst getName]
+  if {[[$driver getMaster] getName] eq $clock_gate_cell} {
+    set leaf [[[[$driver findITerm CLK] getNet] getFirstOutput] getInst]
+    dict lappend registers_of [$leaf getName] [$inst getName]
+  }
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+set window_start [expr {$latest - $clock_balance_window}]
+
+# gates first, then leaf buffers with what the gates' delays left early
+set delayed 0
+foreach kind {gate leaf} {
+  dict for {name registers} $registers_of {
+    set driver [$block findInst $name]
+    set is_gate [expr {[[$driver getMaster] getName] eq $clock_gate_cell}]
+    if {$is_gate != ($kind eq "gate")} {
+      continue
+    }
+    set times [lmap register $registers {dict get $arrival $register}]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set room [expr {$latest - [tcl::mathfunc::max {*}$times]}]
+    if {$earliest >= $window_start} {
+      continue
+    }
+    # the shortest delay that reaches the window, else the longest that fits
+    set chosen ""
+    foreach {cell delay} $clock_delay_cells {
+      if {$delay > $room} {
+        continue
+      }
+      if {$chosen eq "" || ($chosen_delay < $window_start - $earliest && $delay > $chosen_delay)} {
+        set chosen $cell
+        set chosen_delay $delay
+      }
+    }
+    if {$chosen eq ""} {
+      continue
+    }
+    set box [$driver getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $chosen -load_pins [get_pins $name/[expr {$is_gate ? "CLK" : "A"}]] \
+      -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+      -buffer_name clk_balance$delayed -net_name clk_balance_net$delayed
+    foreach register $registers {
+      dict set arrival $register [expr {[dict get $arrival $register] + $chosen_delay}]
+    }
+    incr delayed
+  }
+}
+puts [format "eco: clk arrivals end at %.3f ns, %d clock inputs delayed" $latest $delayed]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
