@@ -4,8 +4,9 @@
 # from their clock's mean arrival.
 # A clock gate whose registers lie apart is copied beside each group, where the copies can be proved.
 # Left to the libraries' pace, leaves aim at 84 ps at the registers and drive three pins on average,
-# with a large buffer each. 150 ps at the slow corner is about 100 ps at typical, under the sign-off
-# limit of 150 ps there, and lets a leaf drive up to the fanout limit. Leaves of sg13g2_buf_8 then
-# still took 16 uW each, twice a leaf of sg13g2_buf_4, which drives eight pins at that slew too.
-set cts_tool_args [list -max_skew $cts_max_skew -clone_clock_gates -max_slew 0.15 \
+# with a large buffer each. 180 ps at the slow corner is about 120 ps at typical, under the sign-off
+# limit of 150 ps there, and the builder aims a fifth below it. Leaves of sg13g2_buf_2 and
+# sg13g2_buf_4 then drive up to the fanout limit, where a leaf of sg13g2_buf_8 took 16 uW. At a
+# 150 ps aim these two cells could not carry the heavier leaves, and the tree lost its balance.
+set cts_tool_args [list -max_skew $cts_max_skew -clone_clock_gates -max_slew 0.18 \
   -sink_clustering_buffer {sg13g2_buf_2 sg13g2_buf_4}]
