@@ -31,6 +31,9 @@ set gate_cluster_size 8
 set gate_load_limit 0.030
 set clock_pin_load 0.003
 set gate_wire_load 0.00019
+# Repairs after the tree can move a copy's registers apart. The ECO splits a copy again where its
+# edge at the slow corner passes 210 ps on extracted wires, about 130 ps at typical.
+set gate_slew_limit 0.21
 set clock_pad_pattern u_pad_clk
 set out_clock_pad u_pad_out_clk
 set out_port_registers {u_core.u_out_port.out_data* u_core.u_out_port.out_valid*}

@@ -64,74 +64,12 @@ foreach port {in_clk out_board_clk spi_sclk} {
 # delay against the ungated registers, and need no tree of their own. A cluster is split until it
 # keeps to the fanout limit and its estimated load keeps the gate's edge within the clock slew
 # limit.
-proc split_cluster {pins} {
-  set xs {}
-  set ys {}
-  foreach pin $pins {
-    set box [[$pin getInst] getBBox]
-    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set span [expr {double($width + $height) / $::dbu}]
-  set load [expr {[llength $pins] * $::clock_pin_load + $span * $::gate_wire_load}]
-  if {[llength $pins] <= $::gate_cluster_size && $load <= $::gate_load_limit} {
-    return [list $pins]
-  }
-  set keyed {}
-  foreach pin $pins x $xs y $ys {
-    lappend keyed [list [expr {$width >= $height ? $x : $y}] $pin]
-  }
-  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]]] \
-    [split_cluster [lrange $sorted $half end]]]
-}
-
-proc place_at_centre {inst pins} {
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    set box [[$pin getInst] getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  $inst setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-  $inst setPlacementStatus PLACED
-}
-
 set gate_copies 0
 set gates 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $clock_gate_cell} {
-    continue
-  }
-  incr gates
-  set gated_net [[$inst findITerm GCLK] getNet]
-  set sinks {}
-  foreach iterm [$gated_net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  set clusters [split_cluster $sinks]
-  place_at_centre $inst [lindex $clusters 0]
-  set index 0
-  foreach cluster [lrange $clusters 1 end] {
-    incr index
-    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$index]
-    foreach pin {GATE SCE CLK} {
-      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    set copy_net [odb::dbNet_create $block [$gated_net getName]_copy$index]
-    [$copy findITerm GCLK] connect $copy_net
-    foreach iterm $cluster {
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    place_at_centre $copy $cluster
-    incr gate_copies
+  if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+    incr gates
+    incr gate_copies [split_clock_gate $inst copy 1]
   }
 }
 global_connect

@@ -128,6 +128,21 @@ foreach kind {gate leaf} {
   }
 }
 puts [format "eco: clk arrivals end at %.3f ns, %d clock inputs delayed" $latest $delayed]
+
+# gate copies over the slew limit
+# Repairs after the tree move some registers apart, so a few gate copies drive more than the tree
+# stage allowed. A gate whose edge is over the limit at the slow corner on extracted wires is split
+# again, its copies driven from the same clock net.
+set split_nets {}
+set split_copies 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_cell && \
+      [get_property [get_pins [$inst getName]/GCLK] slew_max] > $gate_slew_limit} {
+    lappend split_nets [[$inst findITerm GCLK] getNet]
+    incr split_copies [split_clock_gate $inst split 0 1]
+  }
+}
+puts "eco: [llength $split_nets] clock gates over the slew limit, $split_copies copies added"
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -161,6 +176,9 @@ foreach inst $changed {
       dict set nets [$net getName] $net
     }
   }
+}
+foreach net $split_nets {
+  dict set nets [$net getName] $net
 }
 foreach net [dict values $nets] {
   set wire [$net getWire]
