@@ -139,6 +139,11 @@ scheme = "other"
 from = ["u_core.u_core_reset_sync.chain[1]"]
 reason = "the core domain's synchronized reset clears the SPI frame logic asynchronously, since spi_sclk runs only inside a frame"
 
+# release 1.1: a tenth below release 1.0's 129.35 mW on the sign-off workload
+[[goal]]
+figure = "power_mw"
+max = 116.4
+
 # The extra rules take over an hour on this die and most of the machine's memory; a release runs without them too.
 [decks]
 extra_rules = false
