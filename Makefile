@@ -14,6 +14,7 @@ include tools/tools.mk
 -include tools/views.mk
 include tools/equivalence.mk
 -include tools/checks.mk
+-include tools/power.mk
 -include model/murphi/model.mk
 
 all: test
