@@ -147,7 +147,7 @@ def main():
         if cell.startswith("RM_"):
             return "srams"
         if inst in gates:
-            return "gate_copies" if "_copy" in inst else "gates"
+            return "gate_copies" if ("_copy" in inst or "_split" in inst) else "gates"
         if inst in tree:
             return "tree"
         if re.match(r"sg13g2_(s?dfr|dll|dlh|dfrbp|sdfrb)", cell):
@@ -194,7 +194,7 @@ def main():
     gated = [inst for inst in registers if inst in gated_by]
     print(f"registers {len(registers)}, behind a clock gate {len(gated)}, on an ungated clock {len(registers) - len(gated)}")
     print(f"clock tree cells {len(tree) - len(gates)}, clock gates {len(gates)} "
-          f"({sum(1 for inst in gates if '_copy' in inst)} copies)")
+          f"({sum(1 for inst in gates if '_copy' in inst or '_split' in inst)} copies)")
     if args.activity:
         activity = read_activity(args.activity)
         duties = []
