@@ -8,9 +8,11 @@ Timing is read in four scenes: the functional and the shift mode (``constraints/
 Clock trees
 -----------
 
-The core clock enters at the middle pad of the north side. Three trunk buffers (``sg13g2_buf_16``) take it down the 50 um channel between the hash banks to the centre of the core, where the lanes and the crossbar sit, and the tree fans out from there. Placing the trunk by hand keeps the tree's root at the centre, where no branch has to reach farther than half the core, and the trunk buffers are kept out of the repair steps. The three port clocks pass their test muxes first, and each tree starts at its mux output.
+The core clock enters at the middle pad of the north side and runs down the 50 um channel between the hash banks to the centre of the core, where the lanes and the crossbar sit, and the tree fans out from there. Three trunk buffers (``sg13g2_buf_16``) are meant to step down from the hash banks' south edge to the centre, 12, 420 and 830 um below it but never past the centre. On this floorplan the banks end about 20 um above the centre, so all three stand together there, and the pad drives the 1.3 mm channel wire alone. At the slow corner on extracted wires (release 1.1 flow), the clock reaches the pad's core pin at 0.56 ns, the first trunk buffer's output at 0.84 ns and the tree's root at 1.08 ns. Placing the trunk by hand keeps the tree's root at the centre, where no branch has to reach farther than half the core, and the trunk buffers are kept out of the repair steps. The three port clocks pass their test muxes first, and each tree starts at its mux output.
 
-The kit's Liberty limits every pin to a fanout of 8, clock pins included. Leaf clusters therefore hold at most 8 sinks, within 60 um. The tree's skew is bounded at 60 ps, so the builder spends no skew on data paths and the port registers stay at their clock's mean arrival.
+The kit's Liberty limits every pin to a fanout of 8, clock pins included. Leaf clusters therefore hold at most 8 sinks, within 80 um. The tree's skew is bounded at 60 ps, so the builder spends no skew on data paths and the port registers stay at their clock's mean arrival.
+
+The leaves aim at a slew of 180 ps at the slow corner, about 120 ps at typical, where sign-off allows 150 ps on clock pins, and the builder aims a fifth below that. They are driven by ``sg13g2_buf_2`` or ``sg13g2_buf_4``. Release 1.0 left the aim at the libraries' own pace of 84 ps, which took 1,995 leaves for about 11,100 sinks and made half of them ``sg13g2_buf_8`` or ``sg13g2_buf_16``. A leaf ``sg13g2_buf_8`` takes 16 uW on the workload and a leaf ``sg13g2_buf_4`` about half that, while the load it drives costs the same either way (``runs/power.rst``). At an aim of 150 ps with only the two small buffers, the builder could not balance the heavier leaves and the spread at the tree stage rose to 0.61 ns, so the aim went to 180 ps.
 
 .. list-table::
    :header-rows: 1
@@ -21,32 +23,34 @@ The kit's Liberty limits every pin to a fanout of 8, clock pins included. Leaf c
      - tree skew (slow)
    * - ``clk``
      - trunk end at the core centre
-     - 1.68 to 1.84 ns
-     - 155 ps
+     - 1.46 to 1.63 ns
+     - 167 ps
    * - ``in_clk``
      - ``u_in_clock_mux`` output
-     - 1.13 to 1.20 ns
-     - 64 ps
+     - 1.11 to 1.24 ns
+     - 131 ps
    * - ``out_board_clk``
      - ``u_out_clock_mux`` output
-     - 0.86 to 0.91 ns
-     - 48 ps
+     - 0.70 to 0.80 ns
+     - 97 ps
    * - ``spi_sclk``
      - ``u_spi_clock_mux`` output
-     - 1.05 to 1.06 ns
-     - 6 ps
+     - 0.92 to 0.93 ns
+     - 9 ps
 
-The four trees hold 2,244 buffers over 21,110 sinks (registers, SRAM clock pins, clock gates and their copies). The latencies are the tree builder's own, from the root net, in the flow of ``364fca1``. Timed from the pads at sign-off, the registers of ``clk`` see a mean arrival of 2.68 ns at the slow corner and 1.14 ns at the fast one.
+The four trees hold 2,212 buffers (1,548 ``sg13g2_buf_2``, 396 ``sg13g2_buf_4``, 178 ``sg13g2_buf_8`` and 90 ``sg13g2_buf_16``) over 21,755 sinks (registers, SRAM clock pins, clock gates and their copies). The latencies are the tree builder's own, from the root net, in the release 1.1 build of ``6a737ed``. The tree stage's own report puts the ``clk`` registers at 2.97 to 3.19 ns at the slow corner on placement estimates (spread 0.223 ns, 0.155 ns ungated). On extracted wires after the ECO they come at 2.65 to 2.89 ns (spread 0.248 ns, mean 2.74 ns), and the gates themselves take 0.15 to 0.32 ns, 0.24 ns on average.
 
 **Forwarded clock.** ``out_clk`` is driven by an inverter of the ``out_board_clk`` domain. Once the tree is built, the inverter takes its clock from a copy of the leaf buffer that clocks the nearest output register, driven from the same net. Its input is thus clocked at the same level as the output registers, and both then pass a 30 mA pad into the board's 8 pF. At sign-off (flow of ``364fca1``), ``out_data`` meets the window around the falling edge of ``out_clk`` with 0.10 ns of setup slack at the slow corner and 1.37 ns of hold slack at the fast corner. The data lags the clock by the register's clock-to-output delay and the scan output mux, which makes the setup side the tight one.
 
-**Clock gates.** Synthesis gives 2,880 clock gates. The registers behind a gate share an enable but not a place (the stepper's lane memory bits of one entry, for example, sit beside the lanes that read them), so a gate's output could run over a millimetre. Before the tree is built, each gate is therefore copied so that every copy clocks at most four registers within 120 um of each other, and the copy is placed at their centre. This gives 2,822 copies. The gates and their copies are sinks of the ``clk`` tree and need no tree of their own, and the builder balances them against the ungated registers with the delay behind each gate taken into account. When each gate's output net had a tree of its own instead, the builder balanced those trees apart from the ``clk`` tree, and the gated registers came up to 1.2 ns later than the ungated ones at the slow corner (``runs/closure.rst``). With four registers a copy, the weakest gate drives about 200 ps of slew at the slow corner.
+**Clock gates.** Synthesis gives 3,266 clock gates, which include enables of one or two bits, since an idle register's clock pin takes about twice the energy of a gate. The registers behind a gate share an enable but not a place (the stepper's lane memory bits of one entry, for example, sit beside the lanes that read them), so a gate's output could run over a millimetre. Before the tree is built, each gate is therefore copied so that every copy clocks a cluster of registers close together, and the copy is placed at their centre. A cluster is split in halves until it holds at most 8 registers and its estimated load stays under 30 fF, counting 3 fF a clock pin and 0.19 fF a micron of the cluster's half perimeter. The gate's rising edge at typical grows by 4.3 ps a fF, so 30 fF keeps it near 125 ps. Release 1.0 split every cluster at four registers within 120 um, which cut most enable sets of five or six registers in two and gave 2,990 copies; the load rule gives 1,496. The gates and their copies are sinks of the ``clk`` tree and need no tree of their own, and the builder balances them against the ungated registers with the delay behind each gate taken into account. When each gate's output net had a tree of its own instead, the builder balanced those trees apart from the ``clk`` tree, and the gated registers came up to 1.2 ns later than the ungated ones at the slow corner (``runs/closure.rst``).
+
+Repairs after the tree move some registers, and a few copies then drive more than the tree stage allowed. The ECO stage therefore splits again every gate whose edge at the slow corner passes 210 ps on extracted wires (about 130 ps at typical), with the new copies driven from the gate's own clock net.
 
 **SPI read data.** The flip-flop that drives ``spi_miso`` launches on the falling edge. In shift mode the SPI domain runs on ``clk`` at 25 MHz, which leaves it 20 ns minus its clock latency to reach the tester's strobe 10 ns before the next rising edge, and its pad takes over 4 ns into 8 pF. Its clock inverter is therefore moved from its leaf to the first net below the SPI tree's root buffer, about 0.5 ns earlier. No register in the chip captures from this flip-flop, so only its pad path sees the change.
 
 **SRAM clocks.** The SRAM clock pins are plain sinks of the ``clk`` tree, and they come out about 0.3 to 0.5 ns ahead of the registers. The read path gains that time, since the read data is captured by the bank read registers in the strips in front of the pin edges. The SRAM inputs keep more than 2 ns of setup slack, and hold into the SRAMs is repaired with a margin of 0.1 ns at both corners.
 
-**Test mode.** In scan shift every domain runs on ``clk`` through its mux. The mux's clk input is therefore not left on a leaf of the ``clk`` tree, where the port domains would run a whole port tree behind the core. It is moved to the ``clk`` tree net whose depth, plus the mux and the port tree below it, equals the depth of the core registers, taking the nearest such net. In the flow of ``364fca1`` the muxes lie 0.2 to 0.4 mm from their taps, and slew repair puts repeaters on those wires. The remaining offset is left to hold repair in the shift scenes.
+**Test mode.** In scan shift every domain runs on ``clk`` through its mux. The mux's clk input is therefore not left on a leaf of the ``clk`` tree, where the port domains would run a whole port tree behind the core. It is moved to the ``clk`` tree net whose depth, plus the mux and the port tree below it, equals the depth of the core registers, taking the nearest such net. In the release 1.1 build the ``in_clk`` mux takes the root net itself, and the ``out_board_clk`` and ``spi_sclk`` muxes lie 0.67 and 0.53 mm from their taps at depth 2 of 7, and slew repair puts repeaters on those wires. The remaining offset is left to hold repair in the shift scenes.
 
 After the tree the constraints are read again with ``clock_tree_built`` set, so that port budgets taken with ``at_mean_arrival`` follow the tree, and the clocks are propagated. Then come slew and load repair, setup repair and hold repair with a margin of 0.1 ns. Slew and load repair keep 20% of each limit in hand, because sign-off's extraction reads some nets a few percent heavier than the router's. The stage checks that the scan enable reaches every SCE pin (26,799 with the gate copies) through buffers with a fanout of 8 at most.
 
@@ -57,7 +61,7 @@ Signals use Metal1 to Metal5. The grid owns TopMetal1 and TopMetal2, and uses Me
 
 After global routing the stage times the design on the global routes and repairs it. Every net is then routed globally again, since an incremental update of the routes once sent a register's output round an SRAM. Antennas are repaired with ``sg13g2_antennanp`` diodes and a ratio margin of 30%. Fill cells go into every row gap before detailed routing. Only ``sg13g2_fill_1`` to ``sg13g2_fill_8`` are used, because the decap cells break the kit's Metal1 rule M1.b. The routed DEF is then extracted by ``flow/extract.tcl`` as sign-off extracts it: the kit's extraction rules, every via at the technology LEF's resistance, and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The router's own extractor reads the pad cells' pins as metal, and a platform script sets the vias to a tenth of their resistance, so no stage times routed wires with it.
 
-The ECO stage (``flow/eco.tcl``) reads the routed database, times it on those parasitics with a margin of 0.05 ns for setup and 20% for slew and load, removes the fill cells and repairs slew, setup and hold, and then slew and load once more, because timing repair can leave a weak buffer on a long scan-enable branch. Only new and resized cells are legalized. Every net on a changed cell loses its wires, the global routes are updated and the detailed router closes them. Diodes and fill cells are then placed again.
+The ECO stage (``flow/eco.tcl``) reads the routed database and times it on those parasitics. The tree was balanced on estimated wires, and on extracted ones the arrivals at the ``clk`` registers spread wider, mostly at the early end. After removing the fill cells, the stage takes the latest arrival at the slow corner and puts a delay cell (``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1`` or ``sg13g2_dlygate4sd2_1``, about 0.13, 0.24 and 0.32 ns there) on the clock input of each gate, and then of each leaf buffer, whose registers come more than 0.26 ns before it, as long as its latest register stays inside that window. Then it splits the gates over the slew limit and repairs slew, setup and hold with a margin of 0.05 ns for setup and 20% for slew and load, and then slew and load once more, because timing repair can leave a weak buffer on a long scan-enable branch. Only new and resized cells are legalized. Every net on a changed cell loses its wires, the global routes are updated and the detailed router closes them. Diodes and fill cells are then placed again.
 
 Finishing
 ---------

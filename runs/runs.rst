@@ -236,3 +236,53 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0 (router); 0 (sign-off drc)
      - 89,826 (sign-off size check)
      - ``release.rst``
+   * - release 1.1, try 1: gates for small enables, gate copies by load, leaves at 150 ps, ``clk`` balance in the ECO; sign-off ``--only power`` 117.63 mW and ``--only slack,clocks,electrical`` (all pass)
+     - ``d4d11be``
+     - GDS
+     - +0.037 (func slow, sign-off; ``out_data``)
+     - 0.000
+     - +0.092 (fast, sign-off)
+     - 765 edges over adjusted capacity at the last global route, all with free tracks
+     - 0 (router)
+     - \-
+     - ``power.rst``
+   * - release 1.1, try 2: leaves only ``sg13g2_buf_2`` or ``sg13g2_buf_4`` at 150 ps (spread 0.609 ns at the tree stage; stopped in the ECO)
+     - ``34b4d47``
+     - ECO (stopped)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``power.rst``
+   * - release 1.1, try 3: leaves at 180 ps; sign-off ``--only power,slack,clocks,electrical``: 112.09 mW, clocks failed (152.6 ps at typical on five FIFO registers)
+     - ``d41b975``
+     - GDS
+     - +0.065 (func slow, sign-off)
+     - 0.000
+     - +0.104 (fast, sign-off)
+     - 704 edges over adjusted capacity at the last global route, all with free tracks
+     - 0 (router)
+     - \-
+     - ``power.rst``
+   * - try 3 with the ECO's gate split (working copy before the sibling rule of ``8687ea6``): 112.11 mW, clocks pass, electrical failed (one leaf at fanout 9)
+     - ``d41b975`` and working copy
+     - GDS
+     - +0.065 (func slow, sign-off)
+     - 0.000
+     - +0.117 (fast, sign-off)
+     - 704 edges, as above
+     - 0 (router)
+     - \-
+     - ``power.rst``
+   * - try 3 with the sibling rule, through the ECO (six gates split, every clock net within the fanout limit; ``clk`` spread 0.248 ns at slow)
+     - ``8687ea6``
+     - ECO
+     - +0.067 (func slow, stage report)
+     - 0.000
+     - +0.117 (fast, stage report)
+     - 704 edges, as above
+     - 0 (router)
+     - \-
+     - ``power.rst``
