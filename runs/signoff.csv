@@ -22,17 +22,17 @@ feg_chip,bench_text_bank4_requests,34
 feg_chip,bench_text_bank5_requests,4
 feg_chip,bench_text_crossings_per_cycle,0.286
 feg_chip,bench_unsorted_slow_groups,2
-feg_chip,cell_area_um2,2.37847e+06
+feg_chip,cell_area_um2,2.28862e+06
 feg_chip,core_area_um2,5.44905e+06
 feg_chip,die_area_um2,9.8049e+06
-feg_chip,excepted_endpoints,1650
+feg_chip,excepted_endpoints,1686
 feg_chip,exceptions,15
-feg_chip,hold_slack_ns,0.124659
+feg_chip,hold_slack_ns,0.116719
 feg_chip,max_delays_ns,48
 feg_chip,multicycles,-1
 feg_chip,period_ns,8.695
-feg_chip,power_mw,129.351
-feg_chip,setup_slack_ns,0.069392
-feg_chip,synth_cells,89826
-feg_chip,timed_endpoints,99992
-feg_chip,wire_length_um,7.43793e+06
+feg_chip,power_mw,112.113
+feg_chip,setup_slack_ns,0.065282
+feg_chip,synth_cells,89069
+feg_chip,timed_endpoints,97558
+feg_chip,wire_length_um,7.41857e+06
