@@ -40,7 +40,7 @@ The leaves aim at a slew of 180 ps at the slow corner, about 120 ps at typical, 
 
 The four trees hold 2,212 buffers (1,548 ``sg13g2_buf_2``, 396 ``sg13g2_buf_4``, 178 ``sg13g2_buf_8`` and 90 ``sg13g2_buf_16``) over 21,755 sinks (registers, SRAM clock pins, clock gates and their copies). The latencies are the tree builder's own, from the root net, in the release 1.1 build of ``6a737ed``. The tree stage's own report puts the ``clk`` registers at 2.97 to 3.19 ns at the slow corner on placement estimates (spread 0.223 ns, 0.155 ns ungated). On extracted wires after the ECO they come at 2.65 to 2.89 ns (spread 0.248 ns, mean 2.74 ns), and the gates themselves take 0.15 to 0.32 ns, 0.24 ns on average.
 
-**Forwarded clock.** ``out_clk`` is driven by an inverter of the ``out_board_clk`` domain. Once the tree is built, the inverter takes its clock from a copy of the leaf buffer that clocks the nearest output register, driven from the same net. Its input is thus clocked at the same level as the output registers, and both then pass a 30 mA pad into the board's 8 pF. At sign-off (flow of ``364fca1``), ``out_data`` meets the window around the falling edge of ``out_clk`` with 0.10 ns of setup slack at the slow corner and 1.37 ns of hold slack at the fast corner. The data lags the clock by the register's clock-to-output delay and the scan output mux, which makes the setup side the tight one.
+**Forwarded clock.** ``out_clk`` is driven by an inverter of the ``out_board_clk`` domain. Once the tree is built, the inverter takes its clock from a copy of the leaf buffer that clocks the nearest output register, driven from the same net. Its input is thus clocked at the same level as the output registers, and both then pass a 30 mA pad into the board's 8 pF. At sign-off of the release 1.1 build, ``out_data`` meets the window around the falling edge of ``out_clk`` with 0.065 ns of setup slack at the slow corner and 1.38 ns of hold slack at the fast corner (release 1.0: 0.069 and 1.36 ns). The data lags the clock by the register's clock-to-output delay and the scan output mux, which makes the setup side the tight one.
 
 **Clock gates.** Synthesis gives 3,266 clock gates, which include enables of one or two bits, since an idle register's clock pin takes about twice the energy of a gate. The registers behind a gate share an enable but not a place (the stepper's lane memory bits of one entry, for example, sit beside the lanes that read them), so a gate's output could run over a millimetre. Before the tree is built, each gate is therefore copied so that every copy clocks a cluster of registers close together, and the copy is placed at their centre. A cluster is split in halves until it holds at most 8 registers and its estimated load stays under 30 fF, counting 3 fF a clock pin and 0.19 fF a micron of the cluster's half perimeter. The gate's rising edge at typical grows by 4.3 ps a fF, so 30 fF keeps it near 125 ps. Release 1.0 split every cluster at four registers within 120 um, which cut most enable sets of five or six registers in two and gave 2,990 copies; the load rule gives 1,496. The gates and their copies are sinks of the ``clk`` tree and need no tree of their own, and the builder balances them against the ungated registers with the delay behind each gate taken into account. When each gate's output net had a tree of its own instead, the builder balanced those trees apart from the ``clk`` tree, and the gated registers came up to 1.2 ns later than the ungated ones at the slow corner (``runs/closure.rst``).
 
@@ -77,7 +77,7 @@ Like the kit's filler, the metal fill also goes into free gaps inside the SRAM a
 Results
 -------
 
-The figures below are from the flow of commit ``364fca1`` at 8 threads, with the ECO stage, on the clock-gated netlist (87,624 cells, 21,098 flip-flops, 2,880 clock gates). The stage columns come from the stage's own report a corner, on placement estimates after the tree and on sign-off's extraction after the ECO. The sign-off column is from ``signoff run --only slack,clocks,electrical`` on the final DEF of that flow (``runs/closure.rst``).
+The figures below are from the release 1.1 build of ``6a737ed`` (``runs/release_1_1.rst``) at 8 threads, with the ECO stage, on the clock-gated netlist (89,069 cells, 21,743 flip-flops, 3,266 clock gates). The stage columns come from the stage's own report a corner, on placement estimates after the tree and on sign-off's extraction after the ECO. The sign-off column is from the slack check of that build's sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -87,31 +87,31 @@ The figures below are from the flow of commit ``364fca1`` at 8 threads, with the
      - after the ECO: setup / hold WNS (ns)
      - sign-off: setup / hold WNS (ns)
    * - func, slow
-     - +0.132 / +0.184
-     - +0.117 / +0.382
-     - +0.105 / +0.382
+     - +0.084 / +0.227
+     - +0.067 / +0.373
+     - +0.065 / +0.373
    * - func, typical
-     - +0.336 / +0.142
-     - +0.333 / +0.203
-     - +0.327 / +0.203
+     - +0.304 / +0.149
+     - +0.302 / +0.212
+     - +0.301 / +0.212
    * - func, fast
-     - +0.479 / +0.100
-     - +0.482 / +0.103
-     - +0.480 / +0.103
+     - +0.458 / +0.100
+     - +0.465 / +0.117
+     - +0.464 / +0.117
    * - shift, slow
-     - +0.893 / +0.184
-     - +1.499 / +0.382
-     - +1.495 / +0.382
+     - +1.091 / +0.241
+     - +1.711 / +0.373
+     - +1.708 / +0.373
    * - shift, typical
-     - +4.043 / +0.142
-     - +4.650 / +0.203
-     - +4.648 / +0.203
+     - +4.094 / +0.149
+     - +4.746 / +0.212
+     - +4.744 / +0.212
    * - shift, fast
-     - +5.678 / +0.100
-     - +6.256 / +0.103
-     - +6.255 / +0.103
+     - +5.647 / +0.100
+     - +6.286 / +0.117
+     - +6.285 / +0.117
 
-The worst setup path at every corner is the output path to ``out_data[0]``. Between registers the slow corner keeps 0.81 ns (an SRAM read into the stepper).
+The worst setup path at every corner of the func mode is the output path to ``out_data[1]``. Between registers the slow corner keeps 0.66 ns (an SRAM read into the stepper).
 
 .. list-table::
    :header-rows: 1
@@ -119,21 +119,21 @@ The worst setup path at every corner is the output path to ``out_data[0]``. Betw
    * - figure
      - value
    * - ``clk`` latency at the registers, after the ECO
-     - 2.68 to 3.08 ns at the slow corner (spread 0.40 ns), 0.24 ns at typical, 0.16 ns at fast
+     - 2.65 to 2.89 ns at the slow corner (spread 0.248 ns), 0.167 ns at typical, 0.136 ns at fast
    * - global route
-     - 1,469 gcell edges over the adjusted capacity, all with free tracks
+     - 659 gcell edges over the adjusted capacity on the first pass and 704 on the last, all with free tracks
    * - worst setup between registers on global routes
-     - +0.777 ns
+     - +0.525 ns
    * - router violations
      - 0 after routing, 0 after the ECO
    * - antenna violations
      - 0 after the ECO
    * - ECO stage
-     - 1,477 cells new or resized (1,319 hold buffers), 2,634 nets rerouted
+     - 59 clock inputs delayed, 6 gates split, 1,520 cells new or resized (1,325 hold buffers), 2,782 nets rerouted
    * - utilization after the ECO
-     - 56.7% (standard cells and SRAMs over the core; the router's report reads 57%)
+     - 57% in the router's report (standard cells and SRAMs over the core)
    * - run time at 8 threads
-     - clock tree 1.5 min (4.5 GB peak), routing 1 min, ECO 2 min, extraction and corner reports 3 min a stage, finishing 10 min
+     - clock tree 1 min, routing 1 min, ECO 2 min, extraction and corner reports 1 to 2 min a stage, finishing 3 min
 
 The layout picture is ``build/backend/final.png``. The GDS is written to ``build/gds/feg_chip.gds`` and the DEF to ``build/pnr/final.def``, where the sign-off configuration reads them.
 

@@ -286,3 +286,13 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0 (router)
      - \-
      - ``power.rst``
+   * - release 1.1 build from a fresh clone, whole sign-off with --record (OPEN: routing 'tool:' row only; 112.11 mW)
+     - ``6a737ed``
+     - GDS, views, project checks, full sign-off, grid current check
+     - +0.065 (func slow, sign-off; ``out_data[1]``; +0.657 between registers)
+     - 0.000
+     - +0.117 (fast, sign-off)
+     - 704 edges over adjusted capacity at the last global route (659 at the first), all with free tracks
+     - 0 (router); 0 (sign-off drc)
+     - 89,069 (sign-off size check)
+     - ``release_1_1.rst``
