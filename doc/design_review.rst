@@ -172,7 +172,7 @@ After the first full sign-off of the clock-gated chip, the repository, the run r
      - covered by
    * - Registers behind the 2,880 clock gates are clocked up to 1.5 ns after the ungated ones, which caused the setup misses at the slow corner
      - serious
-     - Each gate is copied per cluster of at most four registers within 120 um and placed at their centre, and the gates are sinks of the ``clk`` tree, which balances them. Clock latency spread at the slow corner on placement estimates fell from 1.17 ns to 0.21 ns; on extracted wires it is 0.40 ns, over the 0.3 ns aimed at
+     - Each gate is copied per cluster of at most four registers within 120 um and placed at their centre, and the gates are sinks of the ``clk`` tree, which balances them. Clock latency spread at the slow corner on placement estimates fell from 1.17 ns to 0.21 ns; on extracted wires it is 0.40 ns, over the 0.3 ns aimed at. Release 1.1 copies gates by load and balances the early registers in the ECO, and reads 0.248 ns (``runs/release_1_1.rst``)
      - ``flow/corner_report.tcl`` at every corner after the tree, route and ECO stages; sign-off slack and clocks checks (``runs/closure.rst``)
    * - The flow times routed wires on the router's nominal extraction, which reads paths better than sign-off
      - serious

@@ -330,7 +330,7 @@ Clocks and modes
 
 All clocks are asynchronous to each other. Data crosses between them only through the two FIFOs (Gray pointers, three-stage synchronizers) and the SPI handshake (toggles through two-stage synchronizers, with held data). The output registers launch on the rising edge of out_board_clk and out_clk is its inverse, taken from the same clock, so the data changes at out_clk's falling edge. The input window (3.0 ns before to 1.5 ns after in_clk's rising edge) and the output window (1.5 ns either side of out_clk's falling edge, into 8 pF) are measured at the pads.
 
-Registers that hold their value are clock gated. The RTL instantiates no clock gate of its own. Synthesis turns register enables that several bits share into gates of the kit's latch type with a test enable, each driving at most six registers, because the library has no flip-flop with an enable and a held register would otherwise cost a multiplexer a bit. The output registers (out_data) stay ungated, so that they hang on the same clock leaves as the forwarded clock's inverter. Synthesis at commit ``55b5387`` made 2,880 gates over 15,982 of the 21,098 register bits. Every gate's test enable is tied to scan_en, so in scan shift every gated register shifts. The clock-tree stage copies each gate so that every copy clocks at most four registers close together, and the ``clk`` tree balances the gates against the ungated registers (``doc/backend.rst``, Clock trees).
+Registers that hold their value are clock gated. The RTL instantiates no clock gate of its own. Synthesis turns register enables, down to those of one or two bits, into gates of the kit's latch type with a test enable, because the library has no flip-flop with an enable and a held register would otherwise cost a multiplexer a bit, and an idle register's clock pin takes about twice the energy of a gate. The output registers (out_data) stay ungated, so that they hang on the same clock leaves as the forwarded clock's inverter. Synthesis of release 1.1 made 3,266 gates over 17,157 of the 21,743 register bits. Every gate's test enable is tied to scan_en, so in scan shift every gated register shifts. The clock-tree stage copies each gate so that every copy clocks up to eight registers close together within an estimated load of 30 fF, and the ``clk`` tree balances the gates against the ungated registers (``doc/backend.rst``, Clock trees).
 
 The modes are functional and scan shift. In test mode (test_mode high) the clock muxes give every domain clk, which shifts four scan chains at 25 MHz. Chain n runs from in_data[n] to out_data[n], through a mux on the pad side. The one falling-edge flip-flop (the SPI read data driver) stays out of the chains, so every chain shifts one bit a cycle.
 
