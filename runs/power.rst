@@ -137,7 +137,7 @@ On release 1.0's final database with sign-off's typical SPEF, 305,776 of 437,809
      - 129.197
      - 129.351
 
-The estimate is 0.12% under sign-off on the final layout. On release 1.0's clock-tree database with placement estimates it reads 130.45 mW, 0.85% over the final figure. The simulation has no delays, so glitches are not counted, as in sign-off's own run.
+The estimate is 0.12% under sign-off on the final layout. On release 1.0's clock-tree database with placement estimates it reads 130.45 mW, 0.85% over the final figure. The simulation has no delays, so glitches are not counted, as in sign-off's own run. The activity is that of the current synthesis, so a layout of another netlist needs its own run of ``make activity``. The timer passes no activity through the SRAMs' clock-to-output arcs, which leaves 1,310 pins behind the read data without it (about 0.04 mW), and the estimate reads the flow's standard-cell Liberty, not the kit's own copy.
 
 Release 1.1
 -----------
