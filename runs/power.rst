@@ -105,7 +105,7 @@ Hold delay cells (0.07 mW) and logic sized above its need (other buffers and log
 Quick estimate
 --------------
 
-Sign-off takes about two hours on this chip, so the layout's own power is estimated by ``make activity`` and ``make power-estimate``. The first runs the workload (``+test=workload``, both pages) on the synthesized netlist in the simulator with cell models made from the Liberty functions, and writes the toggle counts of every net as SAIF (about 14 minutes at 8 threads). The run fails unless the testbench passes with the RTL bench's crossing rate. The second reads a layout database, the typical-corner libraries, the functional SDC with propagated clocks, and either a typical SPEF or placement estimates, and prices every instance (``flow/power_estimate.tcl``, about a minute). The gate copies of the layout are not in the simulated netlist, so each copy's gated clock takes the activity of its synthesized gate. The estimate fails if the simulation annotates under half of the pins or a synthesized gate has no simulated activity.
+Sign-off takes about two hours on this chip, so the layout's own power is estimated by ``make activity`` and ``make power-estimate``. The first runs the workload (``+test=workload``, both pages) on the synthesized netlist in the simulator with cell models made from the Liberty functions, and writes the toggle counts of every net as SAIF (about 14 minutes at 8 threads). The run fails unless the testbench passes with the RTL bench's crossing rate. The second reads a layout database, the typical-corner libraries, the functional SDC with propagated clocks, and either a typical SPEF or placement estimates, and prices every instance (``flow/power_estimate.tcl``, about a minute). The gate copies of the layout are not in the simulated netlist, so each copy's gated clock takes the activity of its synthesized gate. The estimate fails if the simulation annotates under half of the pins or a synthesized gate has no simulated activity. Each of these was seen to fail once on a bad input: the run with ``+test=shallow`` in place of the workload (2.006 crossings a cycle against the RTL bench's 2.014), the estimate with the least share raised to 0.9 (71.2% of the pins annotated), and the estimate with a wrong SAIF scope. ``scripts/power_groups.py`` fails on a table line it cannot parse, and was seen to on a copy with a field cut out.
 
 On release 1.0's final database with sign-off's typical SPEF, 305,776 of 437,809 pins take their activity from the simulation, 11,327 are the copies' gated clocks, and the rest are propagated or are clocks:
 
