@@ -98,7 +98,12 @@ Layout and other checks
 
 Global routing left 659 gcell edges over the adjusted capacity on its first pass and 704 on the last, which the detailed router follows (release 1.0: 1,770 and 1,795), all with free tracks. The router and the ECO ended with no violation, and the antenna check with none. Sign-off passed DRC with no marker (main and density rules, the kit's extra rules off), LVS 24 of 24, equiv 6 of 6 and rtl 6 of 6 with 21,743 registers, gatesim 24 of 24, bench 18 of 18 (2.014 and 2.006 crossings a cycle, bank access 6 cycles), coverage 99.1% of lines and 98.0% of branches, and mutants 26 of 30 and 16 of 20. The size check counted 89,069 cells, 83,638 without buffers and ties. The pad order, floorplan and scan, four-state reset, scan shift (four chains of 5,435 or 5,436 flops) and layer checks of the same make call passed.
 
+Antenna, stricter deck
+----------------------
+
+``make antenna-strict`` on this build's GDS (the kit's antenna deck with a net protected only by a diode on it, 4 threads, about an hour): ``PASS: 0 markers in 31 rule categories``.
+
 Not run
 -------
 
-The kit's extra DRC rules, and the stricter antenna deck on this build's GDS. The release run of this release is recorded below once it has run.
+The kit's extra DRC rules. The release run of this release is recorded below once it has run.
