@@ -103,7 +103,18 @@ Antenna, stricter deck
 
 ``make antenna-strict`` on this build's GDS (the kit's antenna deck with a net protected only by a diode on it, 4 threads, about an hour): ``PASS: 0 markers in 31 rule categories``.
 
+Release run
+-----------
+
+Run: ``make signoff SIGNOFF_ARGS="--release -j 4"`` in a fresh clone of ``e9e902e``, whose design inputs are those of ``6a737ed`` (later commits change records and documents only), with ``build/`` linked to a new, empty folder. It rebuilt the chip from synthesis, ran the project's checks and the release run, and last the grid current check, which passed. It took 87 minutes.
+
+::
+
+   SIGNOFF FAIL feg_chip (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+Under ``--release`` the open 'tool:' row of the routing top-layer item counts as a failure, on the same 40 pad nets as above. Every other check passed. The goals check passed 4 of 4 (power 112.11 mW, at most 116.4), and the record check 39 of 39 against ``runs/signoff.csv``. The 37 figures that the run prints equal the recorded ones to the printed precision.
+
 Not run
 -------
 
-The kit's extra DRC rules. The release run of this release is recorded below once it has run.
+The kit's extra DRC rules.

@@ -296,3 +296,13 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0 (router); 0 (sign-off drc)
      - 89,069 (sign-off size check)
      - ``release_1_1.rst``
+   * - release 1.1 release run: fresh clone, ``make signoff`` with --release (FAIL: routing 'tool:' row only; goals 4 of 4, record 39 of 39)
+     - ``e9e902e``
+     - GDS, views, project checks, release sign-off, grid current check
+     - +0.065 (func slow, sign-off; +0.657 between registers)
+     - 0.000
+     - +0.117 (fast, sign-off)
+     - 704 edges over adjusted capacity at the last global route, all with free tracks
+     - 0 (router); 0 (sign-off drc)
+     - 89,069 (sign-off size check)
+     - ``release_1_1.rst``
