@@ -2,6 +2,7 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all test model-test units bench synth equivalence early signoff-quick signoff em-check cell-changes pad-table \
+  congestion-map \
   layer-check antenna-strict clean FORCE
 
 RTL_FILES := $(shell cat rtl/files.f)
@@ -9,6 +10,7 @@ TB_FILES := $(shell cat tb/feg_tb.f 2>/dev/null)
 BENCH_RUNS := workload probe resets stacks comb levelover unsorted twopage spi offsets bands text shallow
 UNITS := feg_lane feg_edge_stepper feg_hash feg_xbar feg_packer feg_ports feg_spi
 
+include flow/outline.mk
 include tools/tools.mk
 -include tools/pnr.mk
 -include tools/views.mk
@@ -74,13 +76,13 @@ $(PNR_DIR)/floorplan.sums: build/synth/feg_chip.v
 
 # sign-off
 early: place
-	signoff run signoff/feg_chip.toml --early build/pnr/results/2_place.def --out build/signoff/early
+	signoff run $(OUTLINE_CONFIG) --early $(OUTLINE_BUILD)/pnr/results/2_place.def --out $(OUTLINE_BUILD)/signoff/early
 
 signoff-quick:
 	signoff run signoff/feg_chip.toml --only lock,design,bench --out build/signoff/quick
 
 # grid currents against the technology's DC limits, from a sign-off run's current files
-EM_IR ?= build/signoff/feg_chip/ir
+EM_IR ?= $(OUTLINE_BUILD)/signoff/$(OUTLINE_NAME)/ir
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 EM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
   $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
@@ -88,27 +90,39 @@ EM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef
 
 em-check:
-	python3 scripts/check_em.py --def build/pnr/final.def $(addprefix --lef ,$(EM_LEFS)) \
+	python3 scripts/check_em.py --def $(OUTLINE_BUILD)/pnr/final.def $(addprefix --lef ,$(EM_LEFS)) \
 	  --current VDD=$(EM_IR)/VDD.current.csv --current VSS=$(EM_IR)/VSS.current.csv
 
 # cells that each layout stage adds, removes or resizes, over the stage DEFs that exist
-STAGE_DEFS := build/pnr/results/2_place.def $(addprefix build/backend/results/,3_cts.def 5_route.def 5_eco.def)
+STAGE_DEFS := $(addprefix $(OUTLINE_BUILD)/pnr/results/,1_floorplan.def 2_place.def) \
+  $(addprefix $(OUTLINE_BUILD)/backend/results/,3_cts.def 5_route.def 5_eco.def)
 
 cell-changes:
 	python3 scripts/cell_changes.py $(addprefix --lef ,$(EM_LEFS)) $(wildcard $(STAGE_DEFS))
 
+# congested gcells of a global route by region, with the per-layer table from the route's log;
+# for the trial route at placement: CONGESTION_RPT=$(OUTLINE_BUILD)/pnr/reports/congestion.rpt
+# CONGESTION_LOG= CONGESTION_DEF=$(OUTLINE_BUILD)/pnr/results/2_place.def
+CONGESTION_RPT ?= $(OUTLINE_BUILD)/backend/reports/route_congestion.rpt
+CONGESTION_LOG ?= $(OUTLINE_BUILD)/backend/logs/route.log
+CONGESTION_DEF ?= $(OUTLINE_BUILD)/backend/results/5_route.def
+
+congestion-map:
+	python3 scripts/congestion_map.py $(CONGESTION_RPT) $(if $(CONGESTION_LOG),--log $(CONGESTION_LOG)) \
+	  --def $(CONGESTION_DEF) $(addprefix --lef ,$(EM_LEFS))
+
 # pad table of the final layout, written only when the south pads keep the lead order
-DEF ?= build/pnr/final.def
+DEF ?= $(OUTLINE_BUILD)/pnr/final.def
 PAD_LEFS := $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef
 
 pad-table:
 	python3 scripts/check_pads.py $(DEF)
-	python3 scripts/pad_table.py $(DEF) $(addprefix --lef ,$(PAD_LEFS)) --output doc/pads.rst
+	python3 scripts/pad_table.py $(DEF) $(addprefix --lef ,$(PAD_LEFS)) --output doc/pads$(OUTLINE_SUFFIX).rst
 
 # Signal and clock wiring on Metal1 to Metal5 only. Pad and bond pad pins and ports above are
 # counted, not failed, since the requirements allow them for pad connections.
-LAYER_DEF ?= build/pnr/final.def
-LAYER_DIR := build/layercheck
+LAYER_DEF ?= $(OUTLINE_BUILD)/pnr/final.def
+LAYER_DIR := $(OUTLINE_BUILD)/layercheck
 
 layer-check:
 	@mkdir -p $(LAYER_DIR)
@@ -119,8 +133,8 @@ layer-check:
 # The kit's antenna deck, made stricter at run time so that a net counts as protected only by a
 # diode on it, and not by a driver that only a higher metal joins. About an hour on the final GDS.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_DIR := build/antenna
-ANTENNA_GDS ?= build/gds/feg_chip.gds
+ANTENNA_DIR := $(OUTLINE_BUILD)/antenna
+ANTENNA_GDS ?= $(OUTLINE_BUILD)/gds/feg_chip.gds
 
 antenna-strict:
 	@mkdir -p $(ANTENNA_DIR)
@@ -136,9 +150,9 @@ antenna-strict:
 # The project's own checks run on the placed and the final design, then the sign-off command, and
 # last the grid check, which reads the command's current files. The command's verdict is the exit
 # status.
-FINAL_NETLIST := build/backend/results/6_final.v
-SIGNOFF_OUT := build/signoff/feg_chip
-# --record writes the run's figures to runs/signoff.csv
+FINAL_NETLIST := $(OUTLINE_BUILD)/backend/results/6_final.v
+SIGNOFF_OUT := $(OUTLINE_BUILD)/signoff/$(OUTLINE_NAME)
+# --record writes the run's figures to runs/signoff.csv, under the configuration's name
 SIGNOFF_ARGS ?=
 
 signoff: place
@@ -148,7 +162,7 @@ signoff: place
 	$(MAKE) xcheck
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) layer-check
-	signoff run signoff/feg_chip.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
+	signoff run $(OUTLINE_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) em-check EM_IR=$(SIGNOFF_OUT)/ir || status=1; exit $$status
 
 clean:

@@ -38,9 +38,6 @@ set clock_pad_pattern u_pad_clk
 set out_clock_pad u_pad_out_clk
 set out_port_registers {u_core.u_out_port.out_data* u_core.u_out_port.out_valid*}
 set spi_miso_register {u_core.u_spi.spi_miso$_DFF_NP0_}
-# Trunk buffers of clk, from the channel between the hash banks down to the core centre, in um
-# below the spine's top edge.
-set trunk_steps {12.0 420.0 830.0}
 
 # After routing, the clk registers are brought within this window below the latest arrival, at
 # the slow corner on extracted wires, by delay cells of about these delays there (driving one

@@ -16,14 +16,16 @@ set dbu [$block getDbUnitsPerMicron]
 # trunk of clk
 # The clock pad sits at the north centre, and the lanes and the crossbar sit at the core centre.
 # The trunk runs down the channel between the hash banks to the centre, and the tree fans out
-# from its last buffer. No branch then reaches farther than half the core.
+# from its last buffer. No branch then reaches farther than half the core. A step is a distance
+# below the channel's mouth, or 'centre'.
 set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 set spine_top [expr {double([$core yMax]) / $dbu}]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && [$box xMin] < $centre_x * $dbu && [$box xMax] > $centre_x * $dbu - 60 * $dbu} {
+  if {[[$inst getMaster] isBlock] && [$box yMin] > $centre_y * $dbu
+      && [$box xMin] < $centre_x * $dbu && [$box xMax] > $centre_x * $dbu - 60 * $dbu} {
     set spine_top [expr {min($spine_top, double([$box yMin]) / $dbu - $macro_halo)}]
   }
 }
@@ -31,7 +33,7 @@ set trunk_net [pad_output_net $clock_pad_pattern]
 set trunk_cells {}
 set index 0
 foreach step $trunk_steps {
-  set y [expr {max($spine_top - $step, $centre_y)}]
+  set y [expr {$step eq "centre" ? $centre_y : max($spine_top - $step, $centre_y)}]
   set cell [insert_buffer -net [get_nets [$trunk_net getName]] -buffer_cell $cts_trunk_buffer \
     -location [list $centre_x $y] -buffer_name clk_trunk$index -net_name clk_trunk$index]
   lappend trunk_cells $cell

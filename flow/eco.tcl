@@ -14,6 +14,12 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 write_timing_report $reports_dir/eco_before.rpt
 
+# the router's own options for the hold repair, where it has any
+set eco_hold_args {}
+if {[info exists ::env(BACKEND_HOOKS)]} {
+  source $::env(BACKEND_HOOKS)
+}
+
 # Cells and their masters before the edit, to find what the repair touched
 proc cell_masters {} {
   set masters {}
@@ -145,7 +151,7 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $split_nets] clock gates over the slew limit, $split_copies copies added"
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_args
 # Timing repair leaves new buffers behind, some on long scan-enable branches.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 

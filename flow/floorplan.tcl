@@ -79,7 +79,7 @@ foreach inst [$block getInsts] {
   }
 }
 set macro_least_height [expr {$south_row_pin_edge + $spine_least_height + $hash_height}]
-set die_height $frozen_die_height
+set die_height $outline_die_height
 set core_height [expr {$die_height - $core_bottom - $io_inner - $core_ring_band}]
 set core_height [format %.3f [expr {floor($core_height / $row_height + 1e-6) * $row_height}]]
 if {$core_height < $macro_least_height} {

@@ -62,11 +62,14 @@ set io_east_pads {
 # core
 # The ring band between the core and the pads holds the core supply ring and the pad connections.
 set core_ring_band 75.0
-# The outline is frozen with the RTL: the south pad row sets the width, and 52% utilization of the
-# netlist at the freeze set the die height, 2,842 um. Later netlists fill the same core, up to
-# the utilization below.
-set frozen_die_height 2842.0
-set core_utilization_max 0.56
+# The die height, the utilization bound and the placement density belong to the outline, one
+# file each: standard unless OUTLINE names another.
+set outline_name [expr {[info exists ::env(OUTLINE)] && $::env(OUTLINE) ne "" ? $::env(OUTLINE) : "standard"}]
+set outline_file [file join [file dirname [file normalize [info script]]] outline_$outline_name.tcl]
+if {![file exists $outline_file]} {
+  error "settings: no outline $outline_name ($outline_file)"
+}
+source $outline_file
 
 # macro rows, in um from the core edges
 set macro_halo 10.0
@@ -115,7 +118,6 @@ set scan_no_end_patterns {*_sync.* *_sync/* *stage*}
 
 # placement and routing
 set signal_layers Metal1-Metal5
-set place_density 0.60
 # Crowding Metal2 slows the detailed router most, so global routing leaves it more room.
 set route_adjust_metal2 0.65
 set route_adjust_metal3 0.5

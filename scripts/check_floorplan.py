@@ -194,17 +194,17 @@ def covers(outer, inner, slack=0.01):
 # checks
 
 def check_utilization(failures, report, settings, design):
-    frozen_height = setting_number(settings, "frozen_die_height")
+    outline_height = setting_number(settings, "outline_die_height")
     most = setting_number(settings, "core_utilization_max")
     utilization = float(report["utilization"])
     die = [value / design["units"] for value in design["die"]]
     die_report = [float(value) for value in report["die_um"].split()]
     failures.check(abs(die[2] - die_report[0]) < 0.01 and abs(die[3] - die_report[1]) < 0.01,
                    f"die {die[2]:.2f} x {die[3]:.2f} um differs from the floorplan's {report['die_um']}")
-    failures.check(abs(die[3] - frozen_height) < 0.01,
-                   f"die {die[3]:.2f} um tall, the frozen outline is {frozen_height:.2f} um")
+    failures.check(abs(die[3] - outline_height) < 0.01,
+                   f"die {die[3]:.2f} um tall, the outline's is {outline_height:.2f} um")
     failures.check(utilization <= most, f"floorplan utilization {utilization:.3f}, at most {most:.2f}")
-    return f"floorplan utilization {100 * utilization:.1f} % in the frozen outline (at most {100 * most:.0f} %)"
+    return f"floorplan utilization {100 * utilization:.1f} % in a {die[3]:.2f} um high outline (at most {100 * most:.0f} %)"
 
 
 def find_macros(failures, design, macros):
@@ -489,7 +489,8 @@ def kit_lefs(settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
-    parser.add_argument("--settings", required=True, help="flow/settings.tcl")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow/settings.tcl, then the outline's file; later files add to earlier ones")
     parser.add_argument("--floorplan-report", required=True, help="floorplan_size.rpt of the run")
     parser.add_argument("--chains", help="scan_chains.txt of the run")
     parser.add_argument("--lef", nargs="*", help="LEF files; default the kit's cell and SRAM LEFs")
@@ -497,7 +498,9 @@ def main():
 
     failures = Failures()
     try:
-        settings = read_settings(args.settings)
+        settings = {}
+        for path in args.settings:
+            settings.update(read_settings(path))
         report = {}
         with open(args.floorplan_report) as handle:
             for line in handle:
