@@ -13,9 +13,10 @@
 
 SHELL := /bin/bash
 BACKEND_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-BACKEND_DIR ?= $(BACKEND_ROOT)/build/backend
+include $(BACKEND_ROOT)/flow/outline.mk
+BACKEND_DIR ?= $(OUTLINE_BUILD)/backend
 BACKEND_FLOW := $(BACKEND_ROOT)/flow
-BACKEND_PLACED ?= $(BACKEND_ROOT)/build/pnr/results/2_place.odb
+BACKEND_PLACED ?= $(OUTLINE_BUILD)/pnr/results/2_place.odb
 BACKEND_SDC ?= $(BACKEND_ROOT)/constraints/feg_func.sdc
 BACKEND_SHIFT_SDC ?= $(BACKEND_ROOT)/constraints/feg_shift.sdc
 BACKEND_THREADS ?= 8
@@ -25,30 +26,32 @@ BACKEND_OPENROAD ?= openroad
 BACKEND_ECO ?= 0
 BACKEND_HOOKS := $(BACKEND_ROOT)/tools/backend_hooks.tcl
 # the files that the sign-off configuration reads
-BACKEND_SIGNOFF_DEF ?= $(BACKEND_ROOT)/build/pnr/final.def
-BACKEND_SIGNOFF_GDS ?= $(BACKEND_ROOT)/build/gds/feg_chip.gds
+BACKEND_SIGNOFF_DEF ?= $(OUTLINE_BUILD)/pnr/final.def
+BACKEND_SIGNOFF_GDS ?= $(OUTLINE_BUILD)/gds/feg_chip.gds
 
 BACKEND_RESULTS := $(BACKEND_DIR)/results
 BACKEND_REPORTS := $(BACKEND_DIR)/reports
 BACKEND_LOGS := $(BACKEND_DIR)/logs
-# taskset keeps the thread count, and so the results, the same from run to run
-BACKEND_RUN := timeout $(BACKEND_TIMEOUT) taskset -c 0-$(shell echo $$(($(BACKEND_THREADS) - 1))) \
+# taskset keeps the thread count, and so the results, the same from run to run; BACKEND_CPUS
+# moves a second run to other cores
+BACKEND_CPUS ?= 0-$(shell echo $$(($(BACKEND_THREADS) - 1)))
+BACKEND_RUN := timeout $(BACKEND_TIMEOUT) taskset -c $(BACKEND_CPUS) \
   $(BACKEND_LAYPNR) -threads $(BACKEND_THREADS) -exit
 BACKEND_ENV := SDC_FILE=$(BACKEND_SDC) SHIFT_SDC_FILE=$(BACKEND_SHIFT_SDC) BACKEND_HOOKS=$(BACKEND_HOOKS) RESULTS_DIR=$(BACKEND_RESULTS) REPORTS_DIR=$(BACKEND_REPORTS)
 BACKEND_ROUTED := $(BACKEND_RESULTS)/$(if $(filter 1,$(BACKEND_ECO)),5_eco,5_route).odb
 
 BACKEND_FLAGS_finish := ECO=$(BACKEND_ECO)
 
-BACKEND_COMMON := $(BACKEND_FLOW)/settings.tcl $(BACKEND_FLOW)/backend_settings.tcl $(BACKEND_FLOW)/common.tcl
+BACKEND_COMMON := $(BACKEND_FLOW)/settings.tcl $(OUTLINE_SETTINGS) $(BACKEND_FLOW)/backend_settings.tcl $(BACKEND_FLOW)/common.tcl
 BACKEND_INPUTS_cts := $(BACKEND_COMMON) $(BACKEND_FLOW)/cts.tcl $(BACKEND_HOOKS) $(BACKEND_SDC) $(BACKEND_SHIFT_SDC) \
   $(BACKEND_PLACED)
 BACKEND_INPUTS_route := $(BACKEND_COMMON) $(BACKEND_FLOW)/route.tcl $(BACKEND_DIR)/cts.sums
-BACKEND_INPUTS_eco := $(BACKEND_COMMON) $(BACKEND_FLOW)/eco.tcl $(BACKEND_FLOW)/extract.tcl $(BACKEND_DIR)/route.sums
+BACKEND_INPUTS_eco := $(BACKEND_COMMON) $(BACKEND_FLOW)/eco.tcl $(BACKEND_HOOKS) $(BACKEND_FLOW)/extract.tcl $(BACKEND_DIR)/route.sums
 BACKEND_INPUTS_finish := $(BACKEND_COMMON) $(BACKEND_FLOW)/finish.tcl $(BACKEND_FLOW)/stream_gds.py \
   $(BACKEND_FLOW)/fill_metal.py $(BACKEND_FLOW)/fill_frontend.py \
   $(BACKEND_FLOW)/picture.tcl $(BACKEND_DIR)/$(if $(filter 1,$(BACKEND_ECO)),eco,route).sums
 
-.PHONY: cts route eco finish backend-timing backend-clean backend-force
+.PHONY: cts route eco finish backend-timing backend-clean backend-force hold-report
 
 cts: $(BACKEND_RESULTS)/3_cts.odb
 route: $(BACKEND_RESULTS)/5_route.slow.spef
@@ -122,8 +125,25 @@ $(BACKEND_SIGNOFF_GDS): $(BACKEND_DIR)/finish.sums
 	cp $(BACKEND_RESULTS)/6_final.gds $@
 
 backend-timing: $(BACKEND_SIGNOFF_GDS)
-	cd $(BACKEND_ROOT) && signoff run signoff/feg_chip.toml --only slack,clocks,electrical \
+	cd $(BACKEND_ROOT) && signoff run $(OUTLINE_CONFIG) --only slack,clocks,electrical \
 	  --out $(BACKEND_DIR)/signoff_timing
 
 backend-clean:
 	rm -rf $(BACKEND_RESULTS) $(BACKEND_REPORTS) $(BACKEND_LOGS) $(BACKEND_DIR)/*.sums $(BACKEND_DIR)/*.png
+
+# Hold buffers of the routed design by stage, kind of path and the modes that need them, at one
+# corner on the extracted parasitics, in a session of its own
+BACKEND_HOLD_CORNER ?= fast
+BACKEND_HOLD_EARLIER := $(BACKEND_RESULTS)/3_cts.def $(if $(filter 1,$(BACKEND_ECO)),$(BACKEND_RESULTS)/5_route.def)
+BACKEND_HOLD_REPORT := $(BACKEND_REPORTS)/hold_$(BACKEND_HOLD_CORNER).rpt
+BACKEND_HOLD_DETAIL := $(BACKEND_REPORTS)/hold_$(BACKEND_HOLD_CORNER)_buffers.rpt
+
+hold-report: $(BACKEND_ROUTED) $(BACKEND_RESULTS)/5_route.slow.spef
+	@mkdir -p $(BACKEND_REPORTS) $(BACKEND_LOGS)
+	$(BACKEND_ENV) CORNER=$(BACKEND_HOLD_CORNER) CORNER_DB=$(BACKEND_ROUTED) \
+	  CORNER_SPEF=$(basename $(BACKEND_ROUTED)).$(BACKEND_HOLD_CORNER).spef HOLD_STAGE_DEFS="$(BACKEND_HOLD_EARLIER)" \
+	  HOLD_REPORT=$(BACKEND_HOLD_REPORT) HOLD_DETAIL=$(BACKEND_HOLD_DETAIL) \
+	  timeout 1h $(BACKEND_LAYPNR) -threads 4 -exit $(BACKEND_FLOW)/hold_report.tcl \
+	  > $(BACKEND_LOGS)/hold_$(BACKEND_HOLD_CORNER).log 2>&1 \
+	  || { rm -f $(BACKEND_HOLD_REPORT) $(BACKEND_HOLD_DETAIL); tail -20 $(BACKEND_LOGS)/hold_$(BACKEND_HOLD_CORNER).log; exit 1; }
+	@head -7 $(BACKEND_HOLD_REPORT)

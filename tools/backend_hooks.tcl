@@ -10,3 +10,8 @@
 # 150 ps aim these two cells could not carry the heavier leaves, and the tree lost its balance.
 set cts_tool_args [list -max_skew $cts_max_skew -clone_clock_gates -max_slew 0.18 \
   -sink_clustering_buffer {sg13g2_buf_2 sg13g2_buf_4}]
+
+# laypnr options for the ECO's hold repair, sourced by flow/eco.tcl
+# Without -hold_missed_only the repair also pads endpoints that already meet the margin: on
+# release 1.1's layout 1,216 of its 1,325 buffers served endpoints 0.10 to 0.17 ns clear.
+set eco_hold_args [expr {$eco_hold_missed_only ? [list -hold_missed_only] : [list]}]

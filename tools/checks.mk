@@ -3,7 +3,7 @@
 .PHONY: xcheck scan-shift
 
 KIT_UDP := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(OUTLINE_BUILD)/checks
 CHECKS_PYTHON ?= python3
 CHECKS_TIMEOUT ?= 30m
 
@@ -29,8 +29,8 @@ xcheck: $(XCHECK_RTL) tb/feg_xcheck_tb.sv
 	$(call run_bench,$(XCHECK_DIR)/files.f,feg_xcheck_tb,,$(XCHECK_DIR)/xcheck.log)
 
 # scan shift through every chain of the stitched netlist
-SCAN_NETLIST ?= build/pnr/results/2_place.v
-SCAN_CHAINS ?= build/pnr/results/scan_chains.txt
+SCAN_NETLIST ?= $(OUTLINE_BUILD)/pnr/results/2_place.v
+SCAN_CHAINS ?= $(OUTLINE_BUILD)/pnr/results/scan_chains.txt
 SCAN_DIR ?= $(CHECKS_DIR)/scan_shift
 
 scan-shift: scripts/scan_shift.py

@@ -9,7 +9,8 @@
 # stage removes its target, so the next call runs it again.
 
 PNR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-PNR_DIR ?= $(PNR_ROOT)/build/pnr
+include $(PNR_ROOT)/flow/outline.mk
+PNR_DIR ?= $(OUTLINE_BUILD)/pnr
 PNR_FLOW := $(PNR_ROOT)/flow
 PNR_NETLIST ?= $(PNR_ROOT)/build/synth/feg_chip.v
 PNR_SDC ?= $(PNR_ROOT)/constraints/feg_func.sdc
@@ -25,7 +26,7 @@ PNR_LOGS := $(PNR_DIR)/logs
 PNR_RUN := timeout $(PNR_TIMEOUT) $(PNR_LAYPNR) -threads $(PNR_THREADS) -exit
 PNR_ENV := NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) RESULTS_DIR=$(PNR_RESULTS) REPORTS_DIR=$(PNR_REPORTS)
 
-PNR_COMMON := $(PNR_FLOW)/settings.tcl $(PNR_FLOW)/common.tcl
+PNR_COMMON := $(PNR_FLOW)/settings.tcl $(OUTLINE_SETTINGS) $(PNR_FLOW)/common.tcl
 PNR_INPUTS_floorplan := $(PNR_COMMON) $(PNR_FLOW)/floorplan.tcl $(PNR_FLOW)/pads.tcl \
   $(PNR_FLOW)/macros.tcl $(PNR_FLOW)/scan_swap.tcl $(PNR_FLOW)/pdn.tcl $(PNR_FLOW)/picture.tcl $(PNR_NETLIST)
 PNR_INPUTS_place := $(PNR_COMMON) $(PNR_FLOW)/place.tcl $(PNR_FLOW)/scan_stitch.tcl $(PNR_SDC) \
@@ -66,7 +67,7 @@ $(PNR_RESULTS)/2_place.def: $(PNR_DIR)/place.sums | $(PNR_RESULTS)/1_floorplan.o
 
 pnr-checks: $(PNR_RESULTS)/2_place.def
 	$(PNR_PYTHON) $(PNR_ROOT)/scripts/check_pads.py $<
-	$(PNR_PYTHON) $(PNR_ROOT)/scripts/check_floorplan.py --def $< --settings $(PNR_FLOW)/settings.tcl \
+	$(PNR_PYTHON) $(PNR_ROOT)/scripts/check_floorplan.py --def $< --settings $(PNR_FLOW)/settings.tcl --settings $(OUTLINE_SETTINGS) \
 	  --floorplan-report $(PNR_REPORTS)/floorplan_size.rpt --chains $(PNR_RESULTS)/scan_chains.txt
 
 pnr-clean:

@@ -6,11 +6,12 @@
 # after the other, each at VIEWS_THREADS threads.
 
 VIEWS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-VIEWS_DIR ?= $(VIEWS_ROOT)/build/views
+include $(VIEWS_ROOT)/flow/outline.mk
+VIEWS_DIR ?= $(OUTLINE_BUILD)/views
 VIEWS_FLOW := $(VIEWS_ROOT)/flow
-VIEWS_DB ?= $(VIEWS_ROOT)/build/backend/results/5_eco.odb
-VIEWS_DEF ?= $(VIEWS_ROOT)/build/pnr/final.def
-VIEWS_GDS ?= $(VIEWS_ROOT)/build/gds/feg_chip.gds
+VIEWS_DB ?= $(OUTLINE_BUILD)/backend/results/5_eco.odb
+VIEWS_DEF ?= $(OUTLINE_BUILD)/pnr/final.def
+VIEWS_GDS ?= $(OUTLINE_BUILD)/gds/feg_chip.gds
 VIEWS_SDC ?= $(VIEWS_ROOT)/constraints/feg_func.sdc
 VIEWS_SHIFT_SDC ?= $(VIEWS_ROOT)/constraints/feg_shift.sdc
 VIEWS_THREADS ?= 4
@@ -33,9 +34,9 @@ VIEWS_OPENROAD_RUN := timeout $(VIEWS_TIMEOUT) $(VIEWS_OPENROAD) -threads $(VIEW
 VIEWS_ENV := SDC_FILE=$(VIEWS_SDC) SHIFT_SDC_FILE=$(VIEWS_SHIFT_SDC) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR)
 
 # inputs of each stage, and the tool whose version is kept with their sums
-VIEWS_COMMON := $(VIEWS_FLOW)/settings.tcl $(VIEWS_FLOW)/backend_settings.tcl
+VIEWS_COMMON := $(VIEWS_FLOW)/settings.tcl $(OUTLINE_SETTINGS) $(VIEWS_FLOW)/backend_settings.tcl
 VIEWS_INPUTS_gds := $(VIEWS_GDS)
-VIEWS_INPUTS_spef := $(VIEWS_FLOW)/settings.tcl $(VIEWS_FLOW)/extract.tcl $(VIEWS_DEF)
+VIEWS_INPUTS_spef := $(VIEWS_FLOW)/settings.tcl $(OUTLINE_SETTINGS) $(VIEWS_FLOW)/extract.tcl $(VIEWS_DEF)
 VIEWS_INPUTS_layout := $(VIEWS_COMMON) $(VIEWS_FLOW)/common.tcl $(VIEWS_FLOW)/views.tcl $(VIEWS_DB) \
   $(VIEWS_SDC) $(VIEWS_SHIFT_SDC)
 $(foreach corner,$(VIEWS_CORNERS),$(eval VIEWS_INPUTS_lib_$(corner) := $(VIEWS_COMMON) \
