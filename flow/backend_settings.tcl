@@ -44,6 +44,9 @@ set spi_miso_register {u_core.u_spi.spi_miso$_DFF_NP0_}
 # clock pin) on the inputs of the gates and leaf buffers that come early.
 set clock_balance_window 0.26
 set clock_delay_cells {sg13g2_buf_1 0.13 sg13g2_dlygate4sd1_1 0.24 sg13g2_dlygate4sd2_1 0.32}
+# Branches below the clk root whose mean arrivals lie closer than this are left alone (flow/cts.tcl,
+# where the outline asks for the balance).
+set clock_branch_tolerance 0.04
 
 # timing repair
 set setup_margin 0.0

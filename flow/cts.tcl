@@ -276,6 +276,124 @@ read_mode_constraints
 estimate_parasitics -placement
 write_timing_report $reports_dir/cts_tree.rpt
 
+# clk branch balance
+# The tree builder can leave a whole branch below the root later than its sibling (0.15 ns
+# between the two halves of one compact outline's tree). Top down, to clock_branch_levels
+# levels, a branch whose registers arrive early on average gets a delay cell on its input, the
+# one whose delay comes nearest the gap to the latest sibling, while that narrows the gap.
+proc branch_means {root_net} {
+  set sums [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $::clock_gate_cell
+        || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [falling_edge $inst]} {
+      continue
+    }
+    set time [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {$time eq "" || $time > 1e20} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    set path {}
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      lappend path [$net getName]
+      if {[$net getName] eq $root_net} {
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set net "NULL"
+        break
+      }
+      set driver_inst [$driver getInst]
+      set pin [expr {[[$driver_inst getMaster] getName] eq $::clock_gate_cell ? "CLK" : "A"}]
+      set input [$driver_inst findITerm $pin]
+      set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    }
+    if {$net eq "NULL" || [$net getName] ne $root_net} {
+      continue
+    }
+    foreach name $path {
+      dict incr counts $name
+      dict set sums $name [expr {[dict exists $sums $name] ? [dict get $sums $name] + $time : $time}]
+    }
+  }
+  set means [dict create]
+  dict for {name sum} $sums {
+    dict set means $name [expr {$sum / [dict get $counts $name]}]
+  }
+  return $means
+}
+
+set branch_delays 0
+if {$clock_branch_levels > 0} {
+  set clk_root [lindex $root_nets 0]
+  set parents [list $clk_root]
+  for {set level 1} {$level <= $clock_branch_levels} {incr level} {
+    set children_of [dict create]
+    foreach parent $parents {
+      foreach iterm [[$block findNet $parent] getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match clkbuf_* [$inst getName]]} {
+          dict lappend children_of $parent $inst
+        }
+      }
+    }
+    # a delay cell's output becomes the branch's input net, so the branch is named by its buffer
+    for {set round 0} {$round < 3} {incr round} {
+      set means [branch_means $clk_root]
+      set inserted 0
+      dict for {parent children} $children_of {
+        set child_means {}
+        foreach child $children {
+          set out [[$child findITerm X] getNet]
+          if {[dict exists $means [$out getName]]} {
+            lappend child_means $child [dict get $means [$out getName]]
+          }
+        }
+        if {[llength $child_means] < 4} {
+          continue
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $child_means]]
+        dict for {child mean} $child_means {
+          set gap [expr {$latest - $mean}]
+          set chosen ""
+          foreach {cell delay} $clock_delay_cells {
+            if {abs($gap - $delay) < $gap && ($chosen eq "" || abs($gap - $delay) < abs($gap - $chosen_delay))} {
+              set chosen $cell
+              set chosen_delay $delay
+            }
+          }
+          if {$chosen eq "" || $gap < $clock_branch_tolerance} {
+            continue
+          }
+          set box [$child getBBox]
+          insert_buffer -buffer_cell $chosen -load_pins [get_pins [$child getName]/A] \
+            -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+            -buffer_name clk_branch$branch_delays -net_name clk_branch_net$branch_delays
+          puts [format "cts: branch %s %.3f ns before the latest of its level %d, %s added" \
+            [$child getName] $gap $level $chosen]
+          incr branch_delays
+          incr inserted
+        }
+      }
+      if {!$inserted} {
+        break
+      }
+      detailed_placement
+      estimate_parasitics -placement
+    }
+    set parents {}
+    dict for {parent children} $children_of {
+      foreach child $children {
+        lappend parents [[$child findITerm X] getNet]
+      }
+    }
+    set parents [lmap net $parents {$net getName}]
+  }
+}
+puts "cts: $branch_delays delay cells on clk branches"
+
 # repair
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin

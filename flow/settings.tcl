@@ -78,7 +78,6 @@ set north_row_gaps {30.0 50.0 30.0}
 set south_row {u_edge_list0 u_level_bank2 u_level_bank3 u_edge_list1}
 set south_row_centre_gap 40.0
 set south_row_least_side_gap 100.0
-set south_row_pin_edge 391.34
 set spine_least_height 480.0
 set row_least_width 40.0
 set pin_strip_depth 30.0
