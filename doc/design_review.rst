@@ -199,3 +199,45 @@ After the first full sign-off of the clock-gated chip, the repository, the run r
      - The model reads LEVEL_DEPTH and SORT_WINDOW from the RTL package and sends new edges through the window
      - ``+test=levelover`` at depth 12, the out-of-order page of ``+test=offsets`` (``doc/model_check.rst``)
 
+
+Review of the compact outline (release 1.2)
+-------------------------------------------
+
+The compact outline changes the floorplan, so its plan (``floorplan.rst``, Compact outline) was reviewed the same way: by a reviewer who had no part in it and got only the requirements and that plan. The review read the first version of the plan, with the south row at 391.34 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 34 34
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The requirements start the core at 52% utilization; the compact outline starts at 63.7%, and 52% would need a die 2,884 um high
+     - serious
+     - None in the compact outline, whose purpose is area recovery. The requirement holds for the standard outline, which releases 1.0 to 1.2 keep and build from the same commit; the plan and the README state the compact outline's start as a deviation from Outline and layers
+     - ``make signoff`` (standard outline, release 1.1 figures); ``check_floorplan.py`` holds each outline to its own bound
+   * - The IR margin of the compact outline is not shown: its placement figures contradict the older table of the standard outline, and a ratio scaling of that table gives 42 mV on VSS at 200 mW
+     - serious
+     - The older table is marked as the first placement run's, on an earlier grid; both outlines are measured in the same flow, and sign-off's IR check on the compact layout gives the figure
+     - sign-off ir check of the compact outline (``runs/compact.rst``)
+   * - With a placement density of 0.60 the cells cannot stay in the spine, whose utilization rises to about 61%; they spill into the port band and load the channel mouths
+     - medium
+     - Density 0.70; the south row moves down to leave a port band of 107 um, and the spine keeps 1,215 um. Seen in try 1: with the old band the placer filled it to 55% and the south side gaps overflowed most
+     - trial global route at placement and the route stage's global route of each try, ``make congestion-map`` (``runs/compact.rst``)
+   * - Timing, the pad and floorplan checks and sign-off are not planned for the compact build, and nothing shows that the standard outline rebuilds unchanged after its settings moved
+     - medium
+     - ``signoff/feg_chip_compact.toml`` with the same locked limits; the project's checks run on ``build/compact``; the standard build after the move gave the same placed, tree-stage and ECO DEFs as before it
+     - ``make signoff OUTLINE=compact``; ``make signoff`` on a fresh clone (record check)
+   * - The hand IR estimate takes one net's TopMetal2 rows 100 um apart, where they are 200 um apart, and reads half the drop
+     - minor
+     - Corrected to 0.29 ohm/sq: 7.7 mV standard, 9.5 mV compact
+     - ``floorplan.rst``, Power grid and Compact outline
+   * - The standard macro table is of a 552-row core (north row to 2,483.46 um, spine 1,502.10 um), the north row moves 343.98 um and not 342, the south pin edge is 393.12 um above the core edge, and the compact macro places are missing
+     - minor
+     - Tables taken from the floorplan reports of both outlines; compact macro table added
+     - ``build/pnr/reports/macros.rpt``, ``build/compact/pnr/reports/macros.rpt``
+   * - The requirements name Metal5 as a core grid layer; the grid has Metal5 only over the SRAMs
+     - minor
+     - None: Metal5 carries the grid over the SRAMs and the crossbar buses through the spine, as in releases 1.0 and 1.1; IR and grid currents pass there
+     - sign-off ir check, ``make em-check``

@@ -52,23 +52,23 @@ Every SRAM has its signal pins on its bottom edge. The north row is placed as is
    * - ``u_level_bank0``
      - 256x32
      - R0
-     - 468.96, 2,364.68
-     - 885.60, 2,483.46
+     - 468.96, 2,326.88
+     - 885.60, 2,445.66
    * - ``u_hash_bank0``
      - 512x64
      - R0
-     - 915.60, 2,292.12
-     - 1,700.08, 2,483.46
+     - 915.60, 2,254.32
+     - 1,700.08, 2,445.66
    * - ``u_hash_bank1``
      - 512x64
      - R0
-     - 1,750.08, 2,292.12
-     - 2,534.56, 2,483.46
+     - 1,750.08, 2,254.32
+     - 2,534.56, 2,445.66
    * - ``u_level_bank1``
      - 256x32
      - R0
-     - 2,564.56, 2,364.68
-     - 2,981.20, 2,483.46
+     - 2,564.56, 2,326.88
+     - 2,981.20, 2,445.66
    * - ``u_edge_list0``
      - 512x64
      - MX
@@ -90,9 +90,9 @@ Every SRAM has its signal pins on its bottom edge. The north row is placed as is
      - 2,270.24, 598.68
      - 3,054.72, 790.02
 
-The coordinates are those of the die, whose core spans 395.04 to 3,054.72 um in x and 396.90 to 2,483.46 um in y. The north row is centred on the core's centre line, where the crossbar sits. The 50 um channel between the two hash banks carries the clock from the north pad down to the core's centre, where the tree will be built. The two 30 um channels beside it are dead ends. The south row puts ``u_edge_list0`` at the west end and ``u_edge_list1`` at the east end, and centres the two level banks under the crossbar with 40 um between them. The 108.80 um gaps beside the level banks let the port buses reach the spine. All south pin edges are level, 391.34 um above the south core edge, so the edge lists stand about 200 um above it, and the 72 um under the level banks joins the port band.
+The coordinates are those of the die, whose core spans 395.04 to 3,054.72 um in x and 396.90 to 2,445.66 um in y. The north row is centred on the core's centre line, where the crossbar sits. The 50 um channel between the two hash banks carries the clock from the north pad down to the core's centre, where the tree will be built. The two 30 um channels beside it are dead ends. The south row puts ``u_edge_list0`` at the west end and ``u_edge_list1`` at the east end, and centres the two level banks under the crossbar with 40 um between them. The 108.80 um gaps beside the level banks let the port buses reach the spine. All south pin edges are level, 393.12 um above the south core edge (the 391.34 um of the settings, put on the row grid), so the edge lists stand about 200 um above it, and the 72 um under the level banks joins the port band.
 
-The spine between the rows is 1,502.10 um tall. It is meant for the decoder in the west, the stepper, the four lanes around the crossbar at the centre, and the packer south of the crossbar. The port band below the south row is meant for the input port under its pads in the west, the output port under its pads in the middle, and SPI and reset logic at the east end.
+The spine between the rows is 1,464.30 um tall. It is meant for the decoder in the west, the stepper, the four lanes around the crossbar at the centre, and the packer south of the crossbar. The port band below the south row is meant for the input port under its pads in the west, the output port under its pads in the middle, and SPI and reset logic at the east end.
 
 Placement runs without module regions. The lanes then take the four quarters around the core's centre and the crossbar settles just south of the hash banks, while the input port lands in the port band east of its pads, and the output port and the SPI end up in the spine. A trial with inclusive regions that held the registers of the input port, the output port and the SPI in the port band under their pads cost timing, because the SPI's snapshot registers read counters from all over the core. In that trial the total negative slack went from -62.98 to -86.75 ns, ``in_clk`` from +1.19 to -0.46 ns and the clock crossings from -0.71 to -1.76 ns, so the regions were dropped.
 
@@ -127,7 +127,7 @@ The core supply enters at the six VDD and VSS pad pairs on the west, north and e
 
 Metal5 straps were first foreseen in the core grid as well. We keep them to the macro grids, because Metal5 is the top signal layer and carries the horizontal crossbar buses through the spine. The drop below shows that TopMetal1 and TopMetal2 are enough without them.
 
-For a hand estimate, 200 mW at 1.2 V spread evenly over the 5.45 mm2 core is 3.0e-8 A/um2. The TopMetal2 rows of one net form a sheet of 0.0145 x 100 / 10 = 0.145 ohm/sq, fed from the west and east sides of the ring, so the drop at the centre is about 3.0e-8 x 0.145 x 2,660^2 / 8 = 3.9 mV, and the TopMetal1 columns add a parallel path. A Metal1 rail between two columns of its net carries at most 9 uA, far below its limit of 0.44 mA, and no strap comes near its DC limit (15 and 16 mA/um on TopMetal1 and TopMetal2). The measured drop is several times larger, since the current enters at six pads a net and not along whole sides of the ring. The placement stage measures the static drop with the supply pads as sources and the pads' own current left out.
+For a hand estimate, 200 mW at 1.2 V spread evenly over the 5.45 mm2 core is 3.0e-8 A/um2. The TopMetal2 rows of one net, every other row and so 200 um apart, form a sheet of 0.0145 x 200 / 10 = 0.29 ohm/sq, fed from the west and east sides of the ring, so the drop at the centre is about 3.0e-8 x 0.29 x 2,660^2 / 8 = 7.7 mV, and the TopMetal1 columns add a parallel path. A Metal1 rail between two columns of its net carries at most 9 uA, far below its limit of 0.44 mA, and no strap comes near its DC limit (15 and 16 mA/um on TopMetal1 and TopMetal2). The measured drop is several times larger, since the current enters at six pads a net and not along whole sides of the ring. The placement stage measures the static drop with the supply pads as sources and the pads' own current left out.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +145,7 @@ For a hand estimate, 200 mW at 1.2 V spread evenly over the 5.45 mm2 core is 3.0
      - 31.8 mV
      - 36 mV
 
-The 134 mW are the core's power at the default activity of the analysis. VSS drops more than VDD because each VSS pad stands one place farther from the south half of the core than its VDD partner. Scaled to the top of the expected range, both rails stay within 3%.
+These figures come from the first placement run of the flow (commit ``4a04513``), on an earlier netlist and grid; the 134 mW are the core's power at the default activity of the analysis there. Sign-off of release 1.1 read 6.10 mV on VDD and 5.54 mV on VSS at 112.11 mW on the sign-off workload. VSS drops more than VDD because each VSS pad stands one place farther from the south half of the core than its VDD partner. Scaled to the top of the expected range, both rails stay within 3%.
 
 Scan
 ----
@@ -206,6 +206,105 @@ The placement stage runs a timing-driven global placement at a target density of
      - 5 s for the floorplan, 45 s for placement
 
 All other clock groups meet. The output port misses by 3.6 ns because, with ideal clocks, the data path counts the 4 ns that a 30 mA pad takes to drive the board's 8 pF, while ``out_clk``, which leaves through the same kind of pad, is taken at its source. Once the clock is propagated, both sides carry the pad delay. Placement moves the slack of ``clk`` by about half a nanosecond from one netlist to the next, so the figure above is no margin.
+
+Compact outline (release 1.2)
+-----------------------------
+
+The compact outline is a second build of the same netlist, with the same pad order, package, board, constraints and function, in a die of the same width and at most 2,500 um high (at most 8,625,000 um2, against 9,804,900 um2). It is a derivative for area: it does not replace the standard outline above, which stays frozen as releases 1.0 and 1.1 built it. The settings that differ between the two stand in one file each, ``flow/outline_standard.tcl`` and ``flow/outline_compact.tcl``; ``make ... OUTLINE=compact`` selects the second and builds into ``build/compact/``.
+
+The compact outline starts above the 52% utilization that the requirements give for the first outline, on purpose: the 52% set the frozen outline's height, and the standard outline keeps it. The area that the released layout leaves free is what the compact outline takes back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - standard
+     - compact
+   * - die width
+     - set by the south pad row, as above
+     - 3,450.00 um
+     - 3,450.00 um
+   * - south pin edge above the core edge
+     - set in the outline's file, put on the row grid
+     - 391.34 um (393.12 um)
+     - 300 um (298.62 um)
+   * - least core height
+     - south pin edge + least spine + hash bank height, as set
+     - 1,062.68 um
+     - 971.34 um
+   * - die height
+     - standard: frozen at RTL freeze; compact: the target's bound
+     - 2,842.00 um
+     - 2,500.00 um
+   * - core height
+     - die height - 396.90 (core bottom on the row grid) - 395, cut to whole 3.78 um rows
+     - 2,048.76 um (542 rows)
+     - 1,704.78 um (451 rows)
+   * - core area
+     - 2,659.68 um x core height
+     - 5.449 mm2
+     - 4.534 mm2
+   * - utilization after the floorplan
+     - (cells at their scan twins' size + SRAMs) / core, netlist of release 1.1 (2,088,677 + 798,364 um2)
+     - 53.0%
+     - 63.7%
+   * - utilization after repair, estimate
+     - release 1.1's final cell area without fill, 2,288,621 um2, with the SRAMs
+     - 56.7%
+     - 68.1%
+   * - spine height
+     - lowest north SRAM edge - south pin edge
+     - 1,464.30 um
+     - 1,214.82 um
+   * - port band under the edge lists
+     - lowest south SRAM edge - core edge
+     - 201.78 um
+     - 107.28 um
+
+The rows keep their rules: the north row flush with the core's north edge and centred on the crossbar, the south row's pin edges level, the same channels, halos and blockages. The north row moves 343.98 um down with the core's north edge, and the south row 94.50 um down, which leaves a port band of 107 um under the edge lists instead of 202 um. The standard outline's port band is a third used (34% of its free area after placement and 35% after the ECO, by ``make cell-changes`` on this release's build of the standard outline). In the first compact trial (try 1 in ``runs/compact.rst``), which kept the 391.34 um, the spine was 1,120 um high and the placer filled the port band to 55% with stepper and lane logic, whose wires to the spine then loaded the south side gaps and drew a level-3 clock buffer of the tree into the band. With the lower south row the spine loses 249 um of its 1,464 um, and the same logic stands about 21% denser there.
+
+The west and east pads are spread again over the shorter sides, with the same rule as before (even steps, each pad on a 2 um step from the corner): over 1,860 um of side, the 9 west pads stand 206.7 um apart and the 11 east pads 169.1 um apart, against 244.7 and 200.2 um in the standard outline, and every gap between pad cells is still about 89 um wide or more and filled by the kit's fillers. The north pads keep their x places and move down with the die edge; the clock pad stays in the middle of the five, on the die's centre line. The bond pads stay 5 um outside their pads. The pad table of the compact outline is ``doc/pads_compact.rst``.
+
+The clock's entry gets shorter: from the north pad to the mouth of the channel between the hash banks and on to the core centre it runs about 930 um in a straight line instead of 1,100 um. In the standard outline the three ``clk`` trunk buffers stand together at the core centre, as built for releases 1.0 and 1.1, and the pad drives the channel wire alone. In the compact outline they stand along that wire, 12, 330 and 650 um below the channel's mouth, the last at the core centre.
+
+The crossbar's paths get shorter, not longer: the south level banks are 249 um nearer the hash banks and the crossbar, which sits just south of the hash banks, so the worst bank-to-lane distance falls. The 6-cycle bound is kept by the RTL's pipeline, and the layout only has to meet each stage's 8.695 ns.
+
+The power grid keeps its pitches. Over the lower core it has 17 TopMetal2 rows instead of 21, and the same 35 TopMetal1 columns. By the hand estimate above, 200 mW over 4.534 mm2 is 3.7e-8 A/um2, and the drop at the centre 3.7e-8 x 0.29 x 2,660^2 / 8 = 9.5 mV, against 7.7 mV in the standard outline: the width, which the sides feed across, is the same, and only the current density rises by the ratio of the core areas, 1.20. The placement stage's static analysis (the analysis' default activity, slow corner, pads' own current left out) read 12.0 mV on VDD and 10.0 mV on VSS for compact try 1 (``runs/compact.rst``), against 10.7 and 7.5 mV for the standard outline's build of the same flow; scaled by 1.20 from release 1.1's sign-off figures (6.10 and 5.54 mV at 112 mW), and then to 200 mW, the compact outline's drop would be about 13 mV on VDD and 12 mV on VSS, against the limit of 36 mV. Sign-off of the compact layout gives the figure that counts (``runs/compact.rst``).
+
+Placement gets a target density of 0.70 instead of 0.60, since the cells at their scan twins' size fill 59% of the core less the SRAMs and 60% less their halos too. With 0.60 the placer would have to spread the spine's logic into the port band and the north row's side areas, which lengthens the paths to the lanes and loads the south gaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - orientation
+     - lower left (um), compact
+     - upper right (um), compact
+   * - ``u_level_bank0``
+     - R0
+     - 468.96, 1,982.90
+     - 885.60, 2,101.68
+   * - ``u_hash_bank0``
+     - R0
+     - 915.60, 1,910.34
+     - 1,700.08, 2,101.68
+   * - ``u_hash_bank1``
+     - R0
+     - 1,750.08, 1,910.34
+     - 2,534.56, 2,101.68
+   * - ``u_level_bank1``
+     - R0
+     - 2,564.56, 1,982.90
+     - 2,981.20, 2,101.68
+   * - south row
+     - MX
+     - x as in the standard outline, y 94.50 um lower
+     - x as in the standard outline, y 94.50 um lower
+
+The core spans 396.90 to 2,101.68 um in y, so the north row moves 343.98 um down (91 rows). The south row keeps its x places; its pin edges stand at 695.52 um, the edge lists from 504.18 um and the level banks from 576.74 um.
+
+The compact layout is judged by the same sign-off as the standard one: ``signoff/feg_chip_compact.toml`` includes the same locked limits through ``signoff/feg_chip.common.toml`` and adds the compact die's area bound, and the pad order, floorplan, scan shift, four-state reset, layer and grid current checks run on the compact build too. The standard outline's settings moved into ``flow/outline_standard.tcl`` unchanged; a build of the standard outline after the move gave the same placed DEF, byte for byte, as before it, and a plain ``make signoff`` on a fresh clone of the release commit shows the release 1.1 figures again (``runs/compact.rst``).
 
 Running the flow
 ----------------
