@@ -12,7 +12,6 @@ NORTH_ROW = ["u_level_bank0", "u_hash_bank0", "u_hash_bank1", "u_level_bank1"]
 SOUTH_ROW = ["u_edge_list0", "u_level_bank2", "u_level_bank3", "u_edge_list1"]
 SRAM_PREFIX = "RM_IHPSG13_"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-SOUTH_ROW_HEIGHT = (180.0, 220.0)
 SOUTH_LEAST_GAP = 100.0
 CENTRE_TOLERANCE = 1.0
 OPEN_DEPTH = 100.0
@@ -290,11 +289,17 @@ def check_macros(failures, design, macros, sites, settings, report, names):
             failures.check(boxes["u_hash_bank0"][2] < clock_x < boxes["u_hash_bank1"][0],
                            f"clk pad centre {clock_x:.2f} um is not over the channel between the hash banks")
     if all(unit in boxes for unit in SOUTH_ROW):
+        # pin edges at the outline's height over the core edge, on the row grid
+        pin_edge = setting_number(settings, "south_row_pin_edge")
+        site = settings.get("site_name")
+        if not failures.check(site in sites, f"no site {site} in the LEF files"):
+            return lines
+        row_height = sites[site][1]
         for unit in SOUTH_ROW:
-            if "edge_list" in unit:
-                height = boxes[unit][1] - core[1]
-                failures.check(SOUTH_ROW_HEIGHT[0] <= height <= SOUTH_ROW_HEIGHT[1],
-                               f"{unit} stands {height:.2f} um above the south core edge")
+            height = boxes[unit][3] - core[1]
+            failures.check(abs(height - pin_edge) <= row_height,
+                           f"{unit} has its pin edge {height:.2f} um above the south core edge, "
+                           f"the outline sets {pin_edge:.2f} um")
         gaps = [boxes[SOUTH_ROW[index + 1]][0] - boxes[SOUTH_ROW[index]][2] for index in range(3)]
         for index in (0, 2):
             failures.check(gaps[index] >= SOUTH_LEAST_GAP,
