@@ -112,16 +112,17 @@ congestion-map:
 	  --def $(CONGESTION_DEF) $(addprefix --lef ,$(EM_LEFS))
 
 # pad table of the final layout, written only when the south pads keep the lead order
-DEF ?= $(OUTLINE_BUILD)/pnr/final.def
+DEF ?= $(OUTLINE_DIR)/pnr/final.def
 PAD_LEFS := $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef
 
 pad-table:
 	python3 scripts/check_pads.py $(DEF)
-	python3 scripts/pad_table.py $(DEF) $(addprefix --lef ,$(PAD_LEFS)) --output doc/pads$(OUTLINE_SUFFIX).rst
+	python3 scripts/pad_table.py $(DEF) $(addprefix --lef ,$(PAD_LEFS)) --output doc/pads$(OUTLINE_SUFFIX).rst \
+	  --title "Pads of feg_chip$(if $(OUTLINE_SUFFIX), ($(OUTLINE) outline))"
 
 # Signal and clock wiring on Metal1 to Metal5 only. Pad and bond pad pins and ports above are
 # counted, not failed, since the requirements allow them for pad connections.
-LAYER_DEF ?= $(OUTLINE_BUILD)/pnr/final.def
+LAYER_DEF ?= $(OUTLINE_DIR)/pnr/final.def
 LAYER_DIR := $(OUTLINE_BUILD)/layercheck
 
 layer-check:

@@ -10,7 +10,8 @@ export OUTLINE
 OUTLINE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 OUTLINE_SETTINGS := $(OUTLINE_ROOT)/flow/outline_$(OUTLINE).tcl
 OUTLINE_SUFFIX := $(if $(filter-out standard,$(OUTLINE)),_$(OUTLINE))
-OUTLINE_BUILD := $(OUTLINE_ROOT)/build$(if $(filter-out standard,$(OUTLINE)),/$(OUTLINE))
+OUTLINE_DIR := build$(if $(filter-out standard,$(OUTLINE)),/$(OUTLINE))
+OUTLINE_BUILD := $(OUTLINE_ROOT)/$(OUTLINE_DIR)
 OUTLINE_NAME := feg_chip$(OUTLINE_SUFFIX)
 OUTLINE_CONFIG := signoff/$(OUTLINE_NAME).toml
 ifeq ($(wildcard $(OUTLINE_SETTINGS)),)
