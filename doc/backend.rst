@@ -8,7 +8,9 @@ Timing is read in four scenes: the functional and the shift mode (``constraints/
 Clock trees
 -----------
 
-The core clock enters at the middle pad of the north side and runs down the 50 um channel between the hash banks to the centre of the core, where the lanes and the crossbar sit, and the tree fans out from there. Three trunk buffers (``sg13g2_buf_16``) are meant to step down from the hash banks' south edge to the centre, 12, 420 and 830 um below it but never past the centre. On this floorplan the banks end about 20 um above the centre, so all three stand together there, and the pad drives the 1.3 mm channel wire alone. At the slow corner on extracted wires (release 1.1 flow), the clock reaches the pad's core pin at 0.56 ns, the first trunk buffer's output at 0.84 ns and the tree's root at 1.08 ns. Placing the trunk by hand keeps the tree's root at the centre, where no branch has to reach farther than half the core, and the trunk buffers are kept out of the repair steps. The three port clocks pass their test muxes first, and each tree starts at its mux output.
+The core clock enters at the middle pad of the north side and runs down the 50 um channel between the hash banks to the centre of the core, where the lanes and the crossbar sit, and the tree fans out from there. Three trunk buffers (``sg13g2_buf_16``) are meant to step down from the hash banks' south edge to the centre, 12, 420 and 830 um below it but never past the centre. In releases 1.0 and 1.1 the search for the channel's mouth also took the south level bank 2, which straddles the core's centre line below the centre, so every step ended at the centre: all three stood together there, and the pad drove the 1.3 mm channel wire alone. The standard outline keeps that placement (``trunk_steps`` of ``centre`` in ``flow/outline_standard.tcl``); the mouth is now found among the SRAMs above the centre, and the compact outline places the three buffers 12, 330 and 650 um below it, along the wire. At the slow corner on extracted wires (release 1.1 flow), the clock reaches the pad's core pin at 0.56 ns, the first trunk buffer's output at 0.84 ns and the tree's root at 1.08 ns. Placing the trunk by hand keeps the tree's root at the centre, where no branch has to reach farther than half the core, and the trunk buffers are kept out of the repair steps. The three port clocks pass their test muxes first, and each tree starts at its mux output.
+
+In the compact outline the builder left the two halves of the ``clk`` tree 0.15 ns apart as a whole. After the tree, where the outline's ``clock_branch_levels`` asks for it, ``flow/cts.tcl`` takes the mean arrival of the registers below each buffer of the top levels and puts on the input of an early branch the delay cell whose delay comes nearest the gap to its latest sibling, until the gaps are within 0.04 ns or no cell narrows them. The standard outline leaves the tree as the builder made it.
 
 The kit's Liberty limits every pin to a fanout of 8, clock pins included. Leaf clusters therefore hold at most 8 sinks, within 80 um. The tree's skew is bounded at 60 ps, so the builder spends no skew on data paths and the port registers stay at their clock's mean arrival.
 
@@ -61,7 +63,7 @@ Signals use Metal1 to Metal5. The grid owns TopMetal1 and TopMetal2, and uses Me
 
 After global routing the stage times the design on the global routes and repairs it. Every net is then routed globally again, since an incremental update of the routes once sent a register's output round an SRAM. Antennas are repaired with ``sg13g2_antennanp`` diodes and a ratio margin of 30%. Fill cells go into every row gap before detailed routing. Only ``sg13g2_fill_1`` to ``sg13g2_fill_8`` are used, because the decap cells break the kit's Metal1 rule M1.b. The routed DEF is then extracted by ``flow/extract.tcl`` as sign-off extracts it: the kit's extraction rules, every via at the technology LEF's resistance, and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The router's own extractor reads the pad cells' pins as metal, and a platform script sets the vias to a tenth of their resistance, so no stage times routed wires with it.
 
-The ECO stage (``flow/eco.tcl``) reads the routed database and times it on those parasitics. The tree was balanced on estimated wires, and on extracted ones the arrivals at the ``clk`` registers spread wider, mostly at the early end. After removing the fill cells, the stage takes the latest arrival at the slow corner and puts a delay cell (``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1`` or ``sg13g2_dlygate4sd2_1``, about 0.13, 0.24 and 0.32 ns there) on the clock input of each gate, and then of each leaf buffer, whose registers come more than 0.26 ns before it, as long as its latest register stays inside that window. Then it splits the gates over the slew limit and repairs slew, setup and hold with a margin of 0.05 ns for setup and 20% for slew and load, and then slew and load once more, because timing repair can leave a weak buffer on a long scan-enable branch. Only new and resized cells are legalized. Every net on a changed cell loses its wires, the global routes are updated and the detailed router closes them. Diodes and fill cells are then placed again.
+The ECO stage (``flow/eco.tcl``) reads the routed database and times it on those parasitics. The tree was balanced on estimated wires, and on extracted ones the arrivals at the ``clk`` registers spread wider, mostly at the early end. After removing the fill cells, the stage takes the latest arrival at the slow corner and puts a delay cell (``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1`` or ``sg13g2_dlygate4sd2_1``, about 0.13, 0.24 and 0.32 ns there) on the clock input of each gate, and then of each leaf buffer, whose registers come more than 0.26 ns before it, as long as its latest register stays inside that window. Then it splits the gates over the slew limit and repairs slew, setup and hold with a margin of 0.05 ns for setup and 20% for slew and load (in the compact outline, the hold repair buffers only endpoints under its margin of 0.1 ns; in the standard outline it pads every endpoint that it visits, as built for release 1.1), and then slew and load once more, because timing repair can leave a weak buffer on a long scan-enable branch. Only new and resized cells are legalized. Every net on a changed cell loses its wires, the global routes are updated and the detailed router closes them. Diodes and fill cells are then placed again.
 
 Finishing
 ---------

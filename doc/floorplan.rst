@@ -264,7 +264,7 @@ The compact outline starts above the 52% utilization that the requirements give 
 
 The rows keep their rules: the north row flush with the core's north edge and centred on the crossbar, the south row's pin edges level, the same channels, halos and blockages. The north row moves 343.98 um down with the core's north edge, and the south row 94.50 um down, which leaves a port band of 107 um under the edge lists instead of 202 um. The standard outline's port band is a third used (34% of its free area after placement and 35% after the ECO, by ``make cell-changes`` on this release's build of the standard outline). In the first compact trial (try 1 in ``runs/compact.rst``), which kept the 391.34 um, the spine was 1,120 um high and the placer filled the port band to 55% with stepper and lane logic, whose wires to the spine then loaded the south side gaps and drew a level-3 clock buffer of the tree into the band. With the lower south row the spine loses 249 um of its 1,464 um, and the same logic stands about 21% denser there.
 
-The west and east pads are spread again over the shorter sides, with the same rule as before (even steps, each pad on a 2 um step from the corner): over 1,860 um of side, the 9 west pads stand 206.7 um apart and the 11 east pads 169.1 um apart, against 244.7 and 200.2 um in the standard outline, and every gap between pad cells is still about 89 um wide or more and filled by the kit's fillers. The north pads keep their x places and move down with the die edge; the clock pad stays in the middle of the five, on the die's centre line. The bond pads stay 5 um outside their pads. The pad table of the compact outline is ``doc/pads_compact.rst``.
+The west and east pads are spread again over the shorter sides, with the same rule as before (even steps, each pad on a 2 um step from the corner): over 1,860 um of side, the 9 west pads stand 206.7 um apart and the 11 east pads 169.1 um apart, against 244.7 and 200.2 um in the standard outline, and every gap between pad cells is still 88 um wide or more (compact pad table) and filled by the kit's fillers. The north pads keep their x places and move down with the die edge; the clock pad stays in the middle of the five, on the die's centre line. The bond pads stay 5 um outside their pads. The pad table of the compact outline is ``doc/pads_compact.rst``.
 
 The clock's entry gets shorter: from the north pad to the mouth of the channel between the hash banks and on to the core centre it runs about 930 um in a straight line instead of 1,100 um. In the standard outline the three ``clk`` trunk buffers stand together at the core centre, as built for releases 1.0 and 1.1, and the pad drives the channel wire alone. In the compact outline they stand along that wire, 12, 330 and 650 um below the channel's mouth, the last at the core centre.
 

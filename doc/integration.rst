@@ -332,3 +332,146 @@ Views
 The GDS is the one that the finish stage streams and sign-off reads. The netlists and the LEF abstract are written from the routed database after the ECO (``flow/views.tcl``), with the fill cells left out of the netlists. The SPEF files come from ``flow/extract.tcl``, the extraction that the flow's own timing reports use. The SDC files are the timer's copy of each mode's constraints after it has read them. Each timing model is written by ``flow/views_timing.tcl`` in a session of its own, with only its corner's libraries and SPEF loaded, because with several corners loaded the fast model would get the slow corner's delays and hide hold misses at the board or SoC. The models are written without the board's driving cell on the clock ports, which would otherwise go into every arc. In the release build the clock-to-output of out_data[0] at the smallest load reads 4.97 ns in the slow model, 3.03 ns in the typical and 2.11 ns in the fast one.
 
 The kit characterizes its SRAMs at -55 C for the fast corner, so the fast views time the SRAMs at -55 C and the rest of the chip at -40 C.
+
+Compact outline (release 1.2)
+-----------------------------
+
+Release 1.2 adds a compact outline of the same chip: the same netlist, pad ring, pad order, pad cells, constraints and function, in a die of 3,450 by 2,500 um instead of 3,450 by 2,842 um, for the same 64-lead QFN and board. ``make signoff OUTLINE=compact`` builds and judges it in ``build/compact/``, and ``make views OUTLINE=compact`` writes its views there (``build/compact/views/``, the same files as in the table above). Its pad table is Pads of feg_chip (compact outline), ``pads_compact.rst``.
+
+The die is 342 um lower, and only the north edge moves: the south pads keep their places (y = 105 um, the same x), the north pads keep their x and stand 342 um lower, and the east and west pads are spread again over the shorter sides, each still on a 2 um step and at least 88 um from its neighbour. The bond pads stay 5 um outside their pad cells, and the bond wires of the east, west and north sides land at these new places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - side
+     - signal
+     - bond pad centre, standard (um)
+     - bond pad centre, compact (um)
+   * - 36
+     - east
+     - IOVDD
+     - 3,345.00, 420.00
+     - 3,345.00, 404.00
+   * - 37
+     - east
+     - IOVSS
+     - 3,345.00, 620.00
+     - 3,345.00, 574.00
+   * - 38
+     - east
+     - spi_sclk
+     - 3,345.00, 820.00
+     - 3,345.00, 742.00
+   * - 39
+     - east
+     - spi_cs_n
+     - 3,345.00, 1,020.00
+     - 3,345.00, 912.00
+   * - 40
+     - east
+     - spi_mosi
+     - 3,345.00, 1,220.00
+     - 3,345.00, 1,080.00
+   * - 41
+     - east
+     - spi_miso
+     - 3,345.00, 1,422.00
+     - 3,345.00, 1,250.00
+   * - 42
+     - east
+     - irq
+     - 3,345.00, 1,622.00
+     - 3,345.00, 1,420.00
+   * - 43
+     - east
+     - VDD
+     - 3,345.00, 1,822.00
+     - 3,345.00, 1,588.00
+   * - 44
+     - east
+     - VSS
+     - 3,345.00, 2,022.00
+     - 3,345.00, 1,758.00
+   * - 45
+     - east
+     - VDD
+     - 3,345.00, 2,222.00
+     - 3,345.00, 1,926.00
+   * - 46
+     - east
+     - VSS
+     - 3,345.00, 2,422.00
+     - 3,345.00, 2,096.00
+   * - 47
+     - north
+     - VSS
+     - 2,850.00, 2,737.00
+     - 2,850.00, 2,395.00
+   * - 48
+     - north
+     - VDD
+     - 2,288.00, 2,737.00
+     - 2,288.00, 2,395.00
+   * - 49
+     - north
+     - clk
+     - 1,726.00, 2,737.00
+     - 1,726.00, 2,395.00
+   * - 50
+     - north
+     - VSS
+     - 1,164.00, 2,737.00
+     - 1,164.00, 2,395.00
+   * - 51
+     - north
+     - VDD
+     - 602.00, 2,737.00
+     - 602.00, 2,395.00
+   * - 52
+     - west
+     - VSS
+     - 105.00, 2,400.00
+     - 105.00, 2,076.00
+   * - 53
+     - west
+     - VDD
+     - 105.00, 2,156.00
+     - 105.00, 1,870.00
+   * - 54
+     - west
+     - VSS
+     - 105.00, 1,910.00
+     - 105.00, 1,664.00
+   * - 55
+     - west
+     - VDD
+     - 105.00, 1,666.00
+     - 105.00, 1,456.00
+   * - 56
+     - west
+     - scan_en
+     - 105.00, 1,422.00
+     - 105.00, 1,250.00
+   * - 57
+     - west
+     - test_mode
+     - 105.00, 1,176.00
+     - 105.00, 1,044.00
+   * - 58
+     - west
+     - rst_n
+     - 105.00, 932.00
+     - 105.00, 836.00
+   * - 59
+     - west
+     - IOVSS
+     - 105.00, 688.00
+     - 105.00, 630.00
+   * - 60
+     - west
+     - IOVDD
+     - 105.00, 442.00
+     - 105.00, 424.00
+
+The core supply still enters at the six VDD and VSS pairs on the west, north and east edges, and every one of them must be bonded. The compact layout has its own timing models and SPEF, whose figures differ from the standard outline's by its own extraction; the budgets at the pads are the same.
