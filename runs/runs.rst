@@ -306,3 +306,53 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0 (router); 0 (sign-off drc)
      - 89,069 (sign-off size check)
      - ``release_1_1.rst``
+   * - release 1.2: standard outline built again, flow of release 1.1, to ECO
+     - ``c877770``
+     - GDS (flow reports)
+     - +0.067 (func slow, ECO report)
+     - 0.000
+     - +0.117 (fast, ECO report)
+     - 659 edges at the first global route, 704 at the last, all with free tracks
+     - 0 (router)
+     - \-
+     - ``compact.rst``
+   * - compact try 1: die 2,500 um, utilization bound 0.66, density 0.70 (scratch copy)
+     - ``c877770`` with those three settings
+     - GDS (flow reports)
+     - +0.094 (func slow, ECO report; -0.444 after routing)
+     - 0.000
+     - +0.122 (fast, ECO report)
+     - 2,119 edges at the first global route, 1,639 at the last, all with free tracks; 18.7% of the wire off the tracks
+     - 0 (router)
+     - \-
+     - ``compact.rst``
+   * - compact placement variants: density 0.70, 0.80; south pin edge 300 um; both
+     - ``0b17816`` with those settings
+     - placement (trial global route), and the tree stage for the last
+     - \-
+     - \-
+     - \-
+     - 1,343, 1,004, 848 and 910 congested gcells at the trial global route
+     - \-
+     - \-
+     - ``compact.rst``
+   * - compact try 3: south pin edge 300 um, trunk along the channel, branch balance, ECO hold only under the margin
+     - ``07b59a8``
+     - GDS; partial sign-off (placement, grid, antenna, macros, electrical, slack, clocks, power, ir, drc, lvs)
+     - +0.072 (func slow, ECO report)
+     - 0.000
+     - +0.101 (fast, ECO report)
+     - 840 edges at the first global route, 922 at the last, all with free tracks
+     - 0 (router)
+     - \-
+     - ``compact.rst``
+   * - release 1.2 compact outline from a fresh clone, whole sign-off with --record (OPEN: routing 'tool:' row only; 110.41 mW)
+     - ``8f8112c``
+     - GDS, views, project checks, full sign-off, grid current check
+     - +0.072 (func slow, sign-off)
+     - 0.000
+     - +0.100 (fast, sign-off)
+     - 708 gcells at the first global route (1,720 tracks), 922 edges at the last, all with free tracks
+     - 0 (router); 0 (sign-off drc)
+     - 89,069 (sign-off size check)
+     - ``compact.rst``
