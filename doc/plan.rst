@@ -339,6 +339,8 @@ Floorplan and power
 
 The floorplan and the power grid are derived in ``floorplan.rst``. The die is 3,450 um wide, set by the 35 south pads in the previous part's lead order. The SRAMs stand in a north row facing south and a mirrored south row facing north, with the lanes and the crossbar in the spine between them and the ports along the south edge. The core grid runs on TopMetal1 and TopMetal2, joined to the pad ring on both, with Metal5 straps over the SRAMs. The static drop must stay within 36 mV (3%) on each rail, and the grid within the technology's DC current limits.
 
+Release 1.2 adds a compact outline of the same netlist, 3,450 x 2,500 um, with the south row lower and the north row 344 um lower, beside the standard outline of 3,450 x 2,842 um, which is kept. It starts at 63.7% utilization, above the 52% of the first outline, on purpose (``floorplan.rst``, Compact outline; its review in ``design_review.rst``).
+
 RTL freeze
 ----------
 
