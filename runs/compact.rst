@@ -51,6 +51,16 @@ The tree stage adds 763 hold buffers, the global-route repair 138 and the ECO 1,
 
 A trial of the ECO on a copy of the route-stage database, with the repair's option to buffer only endpoints under the margin, added 54 hold buffers (51 needed) instead of 1,325, changed 165 cells instead of 1,520, rerouted 333 nets instead of 2,782, and left setup as it was (+0.067 ns slow, +0.465 ns fast) with hold at +0.101, +0.160 and +0.264 ns (fast, typical, slow), router DRC 0. The standard outline keeps the padding as built for release 1.1; the compact outline takes the option (``flow/outline_compact.tcl``).
 
+Cell area that the design may not need
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two causes were weighed with figures, on the final DEF of the compact record build (cell areas from the kit's LEF, fill, taps, diodes and ties left out):
+
+* Cells sized above their need: logic cells of drive 2 or more are 609 cells of 7,468 um2, buffers 1,946 of 18,514 um2 and flip-flops 179 of 11,677 um2, 37,659 um2 in all, 0.8% of the compact core. Sizing every one of them down would free at most about half of that. Rejected as a cause; it was not tried.
+* The hold margin: the compact flow's hold buffers, 1,036 cells, take about 11,000 um2, 0.24% of the core; the ECO's padding of endpoints already over the margin (above) is what release 1.1 lost, and the compact ECO no longer does it. The 0.1 ns margin itself stays, since about 60% of the needed buffers are on SRAM inputs.
+
+The area is in the flip-flops: 21,743 of them take 1,381,077 um2, 61% of the cell area, and logic 516,220 um2. Neither a margin nor sizing changes that; only the RTL could.
+
 Tries
 -----
 
