@@ -144,4 +144,6 @@ Record run of the compact outline
      - 2.014, 2.006; 6
      - 2.014, 2.006; 6
 
+The ``clk`` trunk, slow corner on the ECO stage's extracted wires: in the compact layout the pad's core pin switches at 0.457 ns, and the three trunk buffers at (1,725, 1,882), (1,730, 1,572) and (1,721, 1,254) um hand the edge to the tree's root at 0.909 ns; in the standard layout the pad, which drives the whole channel wire, switches at 0.563 ns, and the three buffers stacked at the centre reach the root at 1.081 ns. Placing the trunk along the wire took 0.17 ns off the insertion delay.
+
 The compact ECO's 44 hold buffers by kind and by the mode that needs them on the final wires (``hold-report`` at the fast corner): SRAM inputs 23 (9 needed in both modes, 14 in neither), scan data between registers 6 (both modes), scan data into crossings 13 (12 in shift only, 1 in neither), scan data into synchronizers 2 (shift only). Of the tree stage's 804, 562 are closest in the func mode and 242 in shift; of the global-route repair's 188, 92 and 96.
