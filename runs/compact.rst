@@ -147,3 +147,13 @@ Record run of the compact outline
 The ``clk`` trunk, slow corner on the ECO stage's extracted wires: in the compact layout the pad's core pin switches at 0.457 ns, and the three trunk buffers at (1,725, 1,882), (1,730, 1,572) and (1,721, 1,254) um hand the edge to the tree's root at 0.909 ns; in the standard layout the pad, which drives the whole channel wire, switches at 0.563 ns, and the three buffers stacked at the centre reach the root at 1.081 ns. Placing the trunk along the wire took 0.17 ns off the insertion delay.
 
 The compact ECO's 44 hold buffers by kind and by the mode that needs them on the final wires (``hold-report`` at the fast corner): SRAM inputs 23 (9 needed in both modes, 14 in neither), scan data between registers 6 (both modes), scan data into crossings 13 (12 in shift only, 1 in neither), scan data into synchronizers 2 (shift only). Of the tree stage's 804, 562 are closest in the func mode and 242 in shift; of the global-route repair's 188, 92 and 96.
+
+Release run of the compact outline
+----------------------------------
+
+``make signoff OUTLINE=compact SIGNOFF_ARGS="--release -j 4"`` on a fresh clone of ``e184fd0`` (whose design inputs are those of ``8f8112c``) with ``build/`` linked to an empty folder rebuilt the layout (pad order, floorplan and scan, four-state reset, scan shift and layer checks passed) and ran the sign-off command until the machine's out-of-memory killer stopped the command 57 minutes in, at 23 GB, when the plain sign-off of the standard outline had been started beside it. Up to then lock, design, size, structure, antenna, placement, crossings, equiv, bench, grid, parasitics, electrical, corners, slack, exceptions, constrained, clocks, sdc, coverage, macros, power, drc, rtl and ir had passed, and routing had failed on the top-layer 'tool:' row, which ``--release`` counts. LVS, gatesim, mutants, goals and the record check had not reported. The run gave no verdict and does not count; it is listed as not done. Two sign-off runs of this chip do not fit in the machine's 47 GB side by side.
+
+Standard outline, plain sign-off
+--------------------------------
+
+``make signoff`` with default arguments on a fresh clone of ``5dddcf8`` (the design and flow inputs of ``8f8112c`` and of the later commits of this release), ``build/`` linked to an empty folder, 77 minutes: ``SIGNOFF OPEN feg_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults``. Goals 4 of 4 (112.11 mW), record 39 of 39 against ``runs/signoff.csv``; setup +0.065 ns, hold +0.117 ns, rate 2.014 and 2.006, IR 6.11 mV (VDD) and 5.54 mV (VSS), ``clock_latency_ns`` 2.59, ``clock_slew_ps`` 133; ``make em-check`` and the project's checks passed. Its final DEF has the same SHA-256 as that of this release's rebuild from the flow of ``c877770``: the standard outline is unchanged. The run's sign-off peaked near 43 GB of the machine's 47 GB on its own.

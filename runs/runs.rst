@@ -356,3 +356,23 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0 (router); 0 (sign-off drc)
      - 89,069 (sign-off size check)
      - ``compact.rst``
+   * - release 1.2 compact outline release run (--release), fresh clone; stopped by the out-of-memory killer, no verdict
+     - ``e184fd0``
+     - GDS, views, project checks; sign-off up to routing (FAIL on the 'tool:' row); LVS, gatesim, mutants, goals, record not reported
+     - \-
+     - \-
+     - \-
+     - as in the record run
+     - 0 (sign-off drc)
+     - \-
+     - ``compact.rst``
+   * - release 1.2: standard outline, plain ``make signoff`` from a fresh clone (OPEN: routing 'tool:' row only; record 39 of 39)
+     - ``5dddcf8``
+     - GDS, views, project checks, full sign-off, grid current check
+     - +0.065 (func slow, sign-off)
+     - 0.000
+     - +0.117 (fast, sign-off)
+     - as in release 1.1 (same final DEF)
+     - 0 (router); 0 (sign-off drc)
+     - 89,069 (sign-off size check)
+     - ``compact.rst``
