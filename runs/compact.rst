@@ -151,7 +151,28 @@ The compact ECO's 44 hold buffers by kind and by the mode that needs them on the
 Release run of the compact outline
 ----------------------------------
 
-``make signoff OUTLINE=compact SIGNOFF_ARGS="--release -j 4"`` on a fresh clone of ``e184fd0`` (whose design inputs are those of ``8f8112c``) with ``build/`` linked to an empty folder rebuilt the layout (pad order, floorplan and scan, four-state reset, scan shift and layer checks passed) and ran the sign-off command until the machine's out-of-memory killer stopped the command 57 minutes in, at 23 GB, when the plain sign-off of the standard outline had been started beside it. Up to then lock, design, size, structure, antenna, placement, crossings, equiv, bench, grid, parasitics, electrical, corners, slack, exceptions, constrained, clocks, sdc, coverage, macros, power, drc, rtl and ir had passed, and routing had failed on the top-layer 'tool:' row, which ``--release`` counts. LVS, gatesim, mutants, goals and the record check had not reported. The run gave no verdict and does not count; it is listed as not done. Two sign-off runs of this chip do not fit in the machine's 47 GB side by side.
+``make signoff OUTLINE=compact SIGNOFF_ARGS="--release -j 4"`` on a fresh clone of ``e184fd0`` (whose design inputs are those of ``8f8112c``) with ``build/`` linked to an empty folder rebuilt the layout (pad order, floorplan and scan, four-state reset, scan shift and layer checks passed) and ran the sign-off command until the machine's out-of-memory killer stopped the command 57 minutes in, at 23 GB, when the plain sign-off of the standard outline had been started beside it. Up to then lock, design, size, structure, antenna, placement, crossings, equiv, bench, grid, parasitics, electrical, corners, slack, exceptions, constrained, clocks, sdc, coverage, macros, power, drc, rtl and ir had passed, and routing had failed on the top-layer 'tool:' row, which ``--release`` counts. LVS, gatesim, mutants, goals and the record check had not reported. The run gave no verdict and does not count. Two sign-off runs of this chip do not fit in the machine's 47 GB side by side.
+
+A second release run, on a fresh clone of ``812b89d``, was started alone and was ended by a machine stop before its verdict; it gave none and does not count.
+
+The release run that counts: ``make signoff OUTLINE=compact SIGNOFF_ARGS="--release -j 4"`` on a fresh clone of ``812b89d`` (design inputs of ``8f8112c``) with ``build/`` linked to an empty folder, alone on the machine, 97 minutes (sign-off command 84 minutes, largest process 24 GB). The pad order, floorplan and scan, four-state reset, scan shift of the four chains on the final netlist and layer checks passed before the command, and ``make em-check`` after it (worst item 0.708 of its limit). Excerpt of the command's output:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 3810 s
+           fail top_layer: 40 nets above Metal5: clk on TopMetal2 at 1726.000 2395.000 um, in_clk on
+           TopMetal2 at 1160.000 105.000 um, ... and 35 more [open: tool: the kit's I/O cells carry
+           their pad pin on Metal2 through TopMetal2 ...]
+   PASS  lvs          24 of 24 items passed, 2889 s
+   PASS  drc          3 of 3 items passed, 3472 s
+   PASS  ir           2 of 2 items passed, 3764 s
+   PASS  gatesim      24 of 24 items passed, 4146 s
+   PASS  mutants      2 of 2 items passed, 5015 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       39 of 39 items passed, 0 s
+   SIGNOFF FAIL feg_chip_compact (not signed off): 29 passed; failed: routing; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed (lock, design, size, structure, placement, crossings, antenna, equiv, coverage, bench, grid, parasitics, electrical, corners, slack, exceptions, constrained, clocks, sdc, rtl, macros, power). Its only failure is the top-layer 'tool:' row, which ``--release`` counts, as in the release runs of releases 1.0 and 1.1. Each of the 37 figures under ``feg_chip_compact`` in ``runs/signoff.csv`` came out equal in the run's report (setup +0.072 ns, hold +0.100 ns, 110.41 mW, die 8,625,000 um2, cell area 2,275,147 um2, wire 7,069,806 um, 2.014 and 2.006 crossings a cycle); IR 5.77 mV on VDD and 5.64 mV on VSS. ``make antenna-strict OUTLINE=compact`` on the run's GDS (37 minutes, 5.9 GB): ``PASS: 0 markers in 31 rule categories``. SHA-256 of the run's final DEF ``e98f3513...``, of its GDS ``3bf9685a...``.
 
 Standard outline, plain sign-off
 --------------------------------

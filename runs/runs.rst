@@ -376,3 +376,13 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0 (router); 0 (sign-off drc)
      - 89,069 (sign-off size check)
      - ``compact.rst``
+   * - release 1.2 compact outline release run (--release), fresh clone, alone: FAIL on the routing 'tool:' row only; goals 5 of 5, record 39 of 39
+     - ``812b89d``
+     - GDS, views, project checks, full sign-off, grid current check, strict antenna deck
+     - +0.072 (func slow, sign-off)
+     - 0.000
+     - +0.100 (fast, sign-off)
+     - as in the record run (all 37 recorded figures equal)
+     - 0 (router); 0 (sign-off drc)
+     - 89,069 (sign-off size check)
+     - ``compact.rst``
