@@ -50,7 +50,7 @@ Repairs after the tree move some registers, and a few copies then drive more tha
 
 **SPI read data.** The flip-flop that drives ``spi_miso`` launches on the falling edge. In shift mode the SPI domain runs on ``clk`` at 25 MHz, which leaves it 20 ns minus its clock latency to reach the tester's strobe 10 ns before the next rising edge, and its pad takes over 4 ns into 8 pF. Its clock inverter is therefore moved from its leaf to the first net below the SPI tree's root buffer, about 0.5 ns earlier. No register in the chip captures from this flip-flop, so only its pad path sees the change.
 
-**SRAM clocks.** The SRAM clock pins are plain sinks of the ``clk`` tree, and they come out about 0.3 to 0.5 ns ahead of the registers. The read path gains that time, since the read data is captured by the bank read registers in the strips in front of the pin edges. The SRAM inputs keep more than 2 ns of setup slack, and hold into the SRAMs is repaired with a margin of 0.1 ns at both corners.
+**SRAM clocks.** The SRAM clock pins are plain sinks of the ``clk`` tree, and they come out about 0.3 to 0.5 ns ahead of the registers. The read path gains that time, since the read data is captured by the bank read registers in the rows next to the strips in front of the pin edges (the strips themselves hold no cell, ``doc/floorplan.rst``, Keep-outs). The SRAM inputs keep more than 2 ns of setup slack, and hold into the SRAMs is repaired with a margin of 0.1 ns at both corners.
 
 **Test mode.** In scan shift every domain runs on ``clk`` through its mux. The mux's clk input is therefore not left on a leaf of the ``clk`` tree, where the port domains would run a whole port tree behind the core. It is moved to the ``clk`` tree net whose depth, plus the mux and the port tree below it, equals the depth of the core registers, taking the nearest such net. In the release 1.1 build the ``in_clk`` mux takes the root net itself, and the ``out_board_clk`` and ``spi_sclk`` muxes lie 0.67 and 0.53 mm from their taps at depth 2 of 7, and slew repair puts repeaters on those wires. The remaining offset is left to hold repair in the shift scenes.
 

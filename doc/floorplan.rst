@@ -99,7 +99,7 @@ Placement runs without module regions. The lanes then take the four quarters aro
 Keep-outs
 ---------
 
-Rows stop 10 um short of every macro, which serves as the halo, and row pieces narrower than 40 um are removed, so no cell or filler can land in a blocked channel without rails. Placement blockages then keep the channels and pin edges for what belongs there.
+Rows stop 10 um short of every macro, which serves as the halo, and row pieces narrower than 40 um are removed, so no cell or filler can land in a blocked channel without rails. Placement blockages then keep the channels and pin edges for what belongs there, and every one of them is a full blockage in both layouts.
 
 .. list-table::
    :header-rows: 1
@@ -114,11 +114,13 @@ Rows stop 10 um short of every macro, which serves as the halo, and row pieces n
      - full
      - too narrow for logic that its neighbours could use
    * - the two side gaps of the south row
-     - 30% density
-     - room for the port buses and their buffers
+     - full (set as 30% density)
+     - routing room for the port buses to the spine
    * - 30 um in front of every pin edge, past the halo
-     - 50% density
-     - room for the bank registers and the pin escapes
+     - full (set as 50% density)
+     - routing room for the pin escapes
+
+The side gaps and the pin strips were planned as partial blockages, half used by the bank registers and the port buses' buffers. ``flow/macros.tcl`` sets them with a maximum density of 30% and 50% but without the soft flag. A blockage that is not soft is a hard one, and the placer and the filler step keep every cell out of it whatever its density, so both layouts hold no cell there, fill cells included, and lose about 140,000 um2 of rows in the compact outline (``runs/compact.rst``). The bank registers sit in the rows next to the strips, the SRAM inputs keep more than 2 ns of setup slack, and the strips and gaps give the router free tracks over the SRAM pins, which the south side gaps need most (``runs/compact.rst``, global route). We keep the blockages as they are, since making them soft would move the placement of both outlines.
 
 Power grid
 ----------
