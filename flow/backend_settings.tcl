@@ -73,6 +73,20 @@ foreach master $sram_masters {
   lappend gds_files $sram_dir/gds/$master.gds
 }
 
+# Fill keeps away from the clock nets and from the nets of func setup paths with less slack than
+# this at the slow corner, as fill took up to 0.171 ns from such a path on the compact outline.
+set fill_keepaway_margin 0.25
+# No-fill markers grow the listed wires by these distances in um, on their own layer and on the
+# layers just above and below, and the fill keeps its own 0.42 um from the markers. Extraction adds
+# 94% to a wire flanked by fill 0.42 um away, 14% at 1.42 um and under 1% at 2.42 um, and counts fill on
+# the next layer only where it crosses the wire. The clock nets keep the fill from crossing them
+# and no more, because any growth on their own layer takes Metal2 below its global density
+# target on the compact outline.
+set fill_keepaway_clock_same_layer 0
+set fill_keepaway_clock_adjacent_layer 0
+set fill_keepaway_setup_same_layer 2.0
+set fill_keepaway_setup_adjacent_layer 0.5
+
 # common steps
 
 # Both modes at both corners, each mode from its own SDC. Behind a built tree the clocks are
