@@ -7,6 +7,7 @@
 #                                         (BACKEND_ECO=1 uses it), extracted and reported again
 #   make -f tools/backend.mk finish       final DEF, netlist, GDS with seal ring and fill, picture
 #   make -f tools/backend.mk backend-timing   partial sign-off: slack, clocks, electrical
+#   make -f tools/backend.mk fill-timing  timing with and without the metal fill of the final GDS
 #
 # Stages rerun only when the content of their inputs changes, as in pnr.mk: each keeps the
 # SHA-256 sums of its inputs in a file that is rewritten only when a sum differs.
@@ -48,10 +49,10 @@ BACKEND_INPUTS_cts := $(BACKEND_COMMON) $(BACKEND_FLOW)/cts.tcl $(BACKEND_HOOKS)
 BACKEND_INPUTS_route := $(BACKEND_COMMON) $(BACKEND_FLOW)/route.tcl $(BACKEND_DIR)/cts.sums
 BACKEND_INPUTS_eco := $(BACKEND_COMMON) $(BACKEND_FLOW)/eco.tcl $(BACKEND_HOOKS) $(BACKEND_FLOW)/extract.tcl $(BACKEND_DIR)/route.sums
 BACKEND_INPUTS_finish := $(BACKEND_COMMON) $(BACKEND_FLOW)/finish.tcl $(BACKEND_FLOW)/stream_gds.py \
-  $(BACKEND_FLOW)/fill_metal.py $(BACKEND_FLOW)/fill_frontend.py \
+  $(BACKEND_FLOW)/fill_keepout.py $(BACKEND_FLOW)/fill_keepaway.py $(BACKEND_FLOW)/fill_metal.py $(BACKEND_FLOW)/fill_frontend.py \
   $(BACKEND_FLOW)/picture.tcl $(BACKEND_DIR)/$(if $(filter 1,$(BACKEND_ECO)),eco,route).sums
 
-.PHONY: cts route eco finish backend-timing backend-clean backend-force hold-report
+.PHONY: cts route eco finish backend-timing backend-clean backend-force hold-report fill-timing
 
 cts: $(BACKEND_RESULTS)/3_cts.odb
 route: $(BACKEND_RESULTS)/5_route.slow.spef
@@ -147,3 +148,53 @@ hold-report: $(BACKEND_ROUTED) $(BACKEND_RESULTS)/5_route.slow.spef
 	  > $(BACKEND_LOGS)/hold_$(BACKEND_HOLD_CORNER).log 2>&1 \
 	  || { rm -f $(BACKEND_HOLD_REPORT) $(BACKEND_HOLD_DETAIL); tail -20 $(BACKEND_LOGS)/hold_$(BACKEND_HOLD_CORNER).log; exit 1; }
 	@head -7 $(BACKEND_HOLD_REPORT)
+
+# Bound of the metal fill's effect on timing. The fill of the final GDS goes into a copy of the
+# final DEF as VSS wires, both DEFs are extracted as sign-off extracts them, and each corner is
+# timed in both modes in a session of its own. The runs with fill also time the worst endpoints
+# of the runs without it.
+FILL_DIR ?= $(OUTLINE_BUILD)/filltiming
+FILL_CORNERS := slow typ fast
+FILL_FINAL_DEF := $(BACKEND_RESULTS)/6_final.def
+FILL_FINAL_GDS := $(BACKEND_RESULTS)/6_final.gds
+FILL_FINAL_DB := $(BACKEND_RESULTS)/6_final.odb
+
+fill-timing: $(FILL_DIR)/fill_compare.rst
+
+$(FILL_DIR)/fill.def: $(FILL_FINAL_DEF) $(FILL_FINAL_GDS) $(BACKEND_FLOW)/fill_def.py
+	@mkdir -p $(@D)
+	timeout 40m python3 $(BACKEND_FLOW)/fill_def.py --gds $(FILL_FINAL_GDS) --def $(FILL_FINAL_DEF) --output $@ \
+	  > $(FILL_DIR)/fill_def.log 2>&1 || { rm -f $@; tail -5 $(FILL_DIR)/fill_def.log; exit 1; }
+
+define fill_extract
+	@mkdir -p $(FILL_DIR)
+	EXTRACT_DEF=$(1) EXTRACT_SPEF=$(FILL_DIR)/$(2) timeout 40m $(BACKEND_OPENROAD) -threads 4 -exit \
+	  $(BACKEND_FLOW)/extract.tcl > $(FILL_DIR)/extract_$(2).log 2>&1 \
+	  || { rm -f $@; tail -20 $(FILL_DIR)/extract_$(2).log; exit 1; }
+endef
+
+$(FILL_DIR)/base.slow.spef: $(FILL_FINAL_DEF) $(BACKEND_FLOW)/extract.tcl
+	$(call fill_extract,$(FILL_FINAL_DEF),base)
+
+$(FILL_DIR)/fill.slow.spef: $(FILL_DIR)/fill.def $(BACKEND_FLOW)/extract.tcl
+	$(call fill_extract,$(FILL_DIR)/fill.def,fill)
+
+define fill_report
+	$(BACKEND_ENV) CORNER=$* CORNER_DB=$(FILL_FINAL_DB) CORNER_SPEF=$(FILL_DIR)/$(1).$*.spef FILL_REPORT=$@ \
+	  FILL_ENDPOINTS=$(2) timeout 1h $(BACKEND_LAYPNR) -threads 4 -exit $(BACKEND_FLOW)/fill_timing.tcl \
+	  > $(FILL_DIR)/timing_$(1)_$*.log 2>&1 || { rm -f $@; tail -5 $(FILL_DIR)/timing_$(1)_$*.log; exit 1; }
+endef
+
+$(FILL_DIR)/base_%.rpt: $(FILL_DIR)/base.slow.spef $(FILL_FINAL_DB) $(BACKEND_FLOW)/fill_timing.tcl
+	$(call fill_report,base,)
+
+$(FILL_DIR)/fill_%.rpt: $(FILL_DIR)/fill.slow.spef $(FILL_DIR)/base_%.rpt $(BACKEND_FLOW)/fill_timing.tcl
+	$(call fill_report,fill,$(FILL_DIR)/base_$*.rpt)
+
+$(FILL_DIR)/fill_compare.rst: $(foreach corner,$(FILL_CORNERS),$(FILL_DIR)/base_$(corner).rpt $(FILL_DIR)/fill_$(corner).rpt) \
+  $(BACKEND_ROOT)/scripts/fill_compare.py
+	python3 $(BACKEND_ROOT)/scripts/fill_compare.py --title "Metal fill, $(OUTLINE) outline" --min-slack 0 \
+	  $(foreach corner,$(FILL_CORNERS),--corner $(corner) $(FILL_DIR)/base_$(corner).rpt $(FILL_DIR)/fill_$(corner).rpt \
+	  $(FILL_DIR)/base.$(corner).spef $(FILL_DIR)/fill.$(corner).spef) > $@.new || { mv $@.new $@.failed; exit 1; }
+	mv $@.new $@
+	@head -20 $@
