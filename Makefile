@@ -1,9 +1,9 @@
 # Fillmap edge generator: simulation, synthesis, layout and sign-off
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all test model-test units bench synth equivalence early signoff-quick signoff em-check cell-changes pad-table \
+.PHONY: all test model-test units bench synth equivalence early signoff-quick signoff drc-extra em-check cell-changes pad-table \
   congestion-map \
-  layer-check antenna-strict clean FORCE
+  layer-check fill-report antenna-strict clean FORCE
 
 RTL_FILES := $(shell cat rtl/files.f)
 TB_FILES := $(shell cat tb/feg_tb.f 2>/dev/null)
@@ -131,6 +131,13 @@ layer-check:
 	  --pad-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef --pad-lef $(PLATFORM_LEF)/bondpad_70x70.lef \
 	  | tee $(LAYER_DIR)/layers.txt
 
+# Fill inside the SRAM, pad and bond pad outlines, and the density of each fill layer without and
+# with its fill. Fails on fill inside a cell's outline on a layer that the cell draws.
+FILL_GDS ?= $(OUTLINE_BUILD)/gds/feg_chip.gds
+
+fill-report:
+	python3 scripts/fill_report.py $(FILL_GDS) --top feg_chip --max-inside 0
+
 # The kit's antenna deck, made stricter at run time so that a net counts as protected only by a
 # diode on it, and not by a driver that only a higher metal joins. About an hour on the final GDS.
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
@@ -156,6 +163,14 @@ SIGNOFF_OUT := $(OUTLINE_BUILD)/signoff/$(OUTLINE_NAME)
 # --record writes the run's figures to runs/signoff.csv, under the configuration's name
 SIGNOFF_ARGS ?=
 
+# The kit's extra DRC rules take a call of their own after the main one, on the same build, since
+# both together would not fit in the machine's memory. --release would leave them out on a chip of
+# this size, and --record has nothing to add, so only the core count is passed on.
+EXTRA_OUT := $(OUTLINE_BUILD)/signoff/$(OUTLINE_NAME)_extra
+
+drc-extra:
+	signoff run $(OUTLINE_EXTRA_CONFIG) --only drc --out $(EXTRA_OUT) $(filter-out --record --release,$(SIGNOFF_ARGS))
+
 signoff: place
 	$(MAKE) pnr-checks
 	$(MAKE) -f tools/backend.mk finish BACKEND_ECO=1
@@ -163,8 +178,11 @@ signoff: place
 	$(MAKE) xcheck
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) layer-check
+	$(MAKE) fill-report
+	$(MAKE) -f tools/backend.mk fill-timing
 	signoff run $(OUTLINE_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) em-check EM_IR=$(SIGNOFF_OUT)/ir || status=1; exit $$status
+	  $(MAKE) em-check EM_IR=$(SIGNOFF_OUT)/ir || status=1; \
+	  $(MAKE) drc-extra || status=1; exit $$status
 
 clean:
 	rm -rf build/*

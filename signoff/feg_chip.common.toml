@@ -140,7 +140,3 @@ reason = "the core domain's synchronized reset clears the SPI frame logic asynch
 [[goal]]
 figure = "power_mw"
 max = 116.4
-
-# The extra rules take over an hour on this die and most of the machine's memory; a release runs without them too.
-[decks]
-extra_rules = false

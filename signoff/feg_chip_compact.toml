@@ -1,13 +1,7 @@
-# Compact outline of release 1.2 (make signoff OUTLINE=compact): the same netlist in a die of the
-# same width and at most 2,500 um high
-include = "signoff/feg_chip.common.toml"
+# Compact outline of release 1.2 (make signoff OUTLINE=compact)
+include = "signoff/feg_chip_compact.files.toml"
 
-[files]
-synth = "build/synth/feg_chip.v"
-def = "build/compact/pnr/final.def"
-gds = "build/compact/gds/feg_chip.gds"
-
-# 3,450 x 2,500 um at most
-[[goal]]
-figure = "die_area_um2"
-max = 8625000
+# The kit's extra DRC rules run in a second call (feg_chip_compact_extra.toml), as for the
+# standard outline.
+[decks]
+extra_rules = false
