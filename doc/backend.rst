@@ -68,13 +68,19 @@ The ECO stage (``flow/eco.tcl``) reads the routed database and times it on those
 Finishing
 ---------
 
-The finishing stage writes ``6_final.def`` and a flat ``6_final.v`` without the fill cells, for the scan shift simulation and the equivalence check. ``flow/stream_gds.py`` reads the DEF over the kit's LEFs in KLayout and replaces each cell with its own layout from the cell, pad, bond pad and SRAM libraries. The kit's pin purpose is datatype 2 on every metal. The stream copies the top cell's pin shapes onto the drawing datatype as well, so that the DRC deck sees the wires end on metal. The kit's ``sealring.py`` adds the seal ring in the 70 um band at the die edge. Three fill steps follow, each into the top cell only:
+The finishing stage writes ``6_final.def`` and a flat ``6_final.v`` without the fill cells, for the scan shift simulation and the equivalence check. ``flow/stream_gds.py`` reads the DEF over the kit's LEFs in KLayout and replaces each cell with its own layout from the cell, pad, bond pad and SRAM libraries. The kit's pin purpose is datatype 2 on every metal. The stream copies the top cell's pin shapes onto the drawing datatype as well, so that the DRC deck sees the wires end on metal. The kit's ``sealring.py`` adds the seal ring in the 70 um band at the die edge. Two marker steps and three fill steps follow, each into the top cell only.
 
-* The kit's ``filler.py`` fills TopMetal1 and TopMetal2. Its Metal1 to Metal5 squares (1 um on a 3 um pitch) left the routed core below the kit's window minimum of 25% on Metal2 to Metal5, and its Activ and poly step does not finish on this die, so both are switched off.
-* ``flow/fill_metal.py`` fills Metal1 to Metal5 with strips along each layer's routing direction, cut to fit between the routes on the tracks, and with 3 um blocks in open areas. Every shape keeps 0.42 um from drawn metal and 0.6 um from other fill, is 1 um wide at least and 5 um at most, and covers 4 um2 at least. Fill stops at 48% in each 200 um tile, since the pad ring alone takes Metal5 near its global maximum of 60%. The script computes the global density and every 800 um window (stepped by 400 um) and writes nothing when one is outside 38 to 55% or 28 to 70%.
+The SRAMs, pad cells and bond pads are the kit's hard layouts, characterized without fill. No document of the kit allows fill inside them (the SRAM and I/O documents say nothing on fill), and SG13G2 Layout Rules, section 5.18, note 2, asks for sensitive areas to be kept clear with the metal no-fill layers. ``flow/fill_keepout.py`` therefore draws the kit's no-fill marker (datatype 23 of the metal) over the outline of every such instance, on each metal that its cell draws: Metal1 to Metal4 over the SRAMs, Metal1 to TopMetal2 over the pad and corner cells (Metal2 only over those pad fillers that draw it), and Metal2 to TopMetal2 over the bond pads. Metal5 and the top metals over the SRAMs, which the SRAM layouts leave empty, are filled as before.
+
+The fill also loads the wires beside it. Grounded fill 0.42 um from a Metal2 wire on both sides adds 94% to the wire's capacitance in the kit's extraction rules, 14% at 1.42 um and under 1% at 2.42 um, and fill on the next layer adds 35 to 41% where it crosses the wire. With release 1.2's fill, the compact outline's worst func path at the slow corner (SRAM read data of ``u_edge_list1`` into ``u_stepper``) lost 0.17 ns and went below zero (``runs/tapeout.rst``). Before streaming, the stage therefore times the routed design in the func mode at the slow corner on its extracted parasitics and lists every clock net and every net of a setup path with less than 0.25 ns of slack. The margin covers the largest loss that the fill bound showed on a func path, 0.171 ns. ``flow/fill_keepaway.py`` grows the wires of the listed setup nets by 2.0 um on their own layer and 0.5 um on the layers above and below, and draws the no-fill marker there, so fill keeps 2.42 um from them on their layer and does not cross them. The clock nets get markers on their outlines on the layers above and below only, so no fill crosses a clock wire. Any growth on their own layer took the compact outline's Metal2 below the fill's global target of 38% (the kit asks 35%), since the clock trees hold 6,400 to 7,000 nets. The settings are in ``flow/backend_settings.tcl``.
+
+The fill steps:
+
+* The kit's ``filler.py`` fills TopMetal1 and TopMetal2, clear of the TopMetal no-fill markers. Its Metal1 to Metal5 squares (1 um on a 3 um pitch) left the routed core below the kit's window minimum of 25% on Metal2 to Metal5, and its Activ and poly step does not finish on this die, so both are switched off.
+* ``flow/fill_metal.py`` fills Metal1 to Metal5 with strips along each layer's routing direction, cut to fit between the routes on the tracks, and with 3 um blocks in open areas. Every shape keeps 0.42 um from drawn metal and from the no-fill markers, and 0.6 um from other fill, is 1 um wide at least and 5 um at most, and covers 4 um2 at least. Fill stops at 48% in each 200 um tile, since the pad ring alone takes Metal5 near its global maximum of 60%. The script computes the global density and every 800 um window (stepped by 400 um) and writes nothing when one is outside 38 to 55% or 28 to 70%.
 * ``flow/fill_frontend.py`` fills the ring between the core and the seal ring with tiles of a 3.8 x 4.0 um Activ filler crossed by a 4.4 x 2.0 um GatPoly filler, on a 5.3 x 5.0 um pitch, clear of every cell outline by 2 um. The free area is only about 1.8 mm2, so the GatPoly filler sits across the Activ filler, which the rules allow with 0.18 um of overhang. The script fails unless Activ ends between 36% and 54% and GatPoly at 16% or more.
 
-Like the kit's filler, the metal fill also goes into free gaps inside the SRAM and pad cells. Its effect on their timing is not modelled.
+``make fill-report`` measures what fill lies inside the SRAM, pad and bond pad outlines, by layer, and the density of every filled layer globally and in its worst 800 um window as the kit's density deck computes it. It fails on fill inside an outline on a layer that the cell draws. ``make -f tools/backend.mk fill-timing`` bounds the fill's effect on timing. It puts the fill of the final GDS into a copy of the final DEF as VSS wires, extracts both DEFs with ``flow/extract.tcl`` and times each corner in both modes in a session of its own (``flow/fill_timing.tcl``). ``scripts/fill_compare.py`` then prints the worst slack by scene with and without the fill, the change on the 20 worst endpoints and the nets that gain the most capacitance, and fails when a slack with fill is negative. Grounded fill bounds the capacitance that floating fill adds to ground from above. The method leaves out the coupling between signals through floating fill, the extraction's accuracy for fill shapes (the rules are fitted to wires), thickness changes from density, the front-end fill and coupling to metal inside the cells. ``make signoff`` runs both after the layer check.
 
 Results
 -------

@@ -333,6 +333,55 @@ The GDS is the one that the finish stage streams and sign-off reads. The netlist
 
 The kit characterizes its SRAMs at -55 C for the fast corner, so the fast views time the SRAMs at -55 C and the rest of the chip at -40 C.
 
+Fill and timing
+---------------
+
+The GDS carries all the fill that the kit's density rules ask for, so no fill step is needed after hand-off. It holds, in the top cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - fill
+     - where
+   * - TopMetal1, TopMetal2
+     - the kit's 5 x 10 um squares
+     - inside the seal ring, clear of the pads and bond pads
+   * - Metal1 to Metal5 (datatype 22)
+     - strips between the routes on each layer's tracks, 3 um blocks in open areas
+     - inside the seal ring, 0.42 um from drawn metal, clear of the SRAM, pad and bond pad outlines on the metals that those cells draw
+   * - Activ, GatPoly (datatype 22)
+     - tiles of a dummy gate
+     - only in the ring between the core and the seal ring
+   * - no-fill markers (datatype 23 of each metal)
+     - \-
+     - over the SRAM outlines on Metal1 to Metal4, over the pad cells on the metals they draw, over the bond pads on Metal2 to TopMetal2, along the clock wires on the layers above and below them, and 2 um around the wires of the setup-critical nets
+
+The SRAMs keep fill over them on Metal5 and the top metals, which their layouts do not use. A fill run of the integrator's, for example after the chip is merged into a larger die, must keep out of the no-fill markers. ``make fill-report`` shows that no fill lies inside a cell's outline on a layer that the cell draws, and gives every layer's density.
+
+Sign-off times the routed layout without the fill, and the views above are without it too. The fill's effect is bounded by ``make -f tools/backend.mk fill-timing``, which times the layout with every fill shape tied to VSS. Grounded fill adds at least as much capacitance to ground as floating fill does. On the builds of commit ``42f998c`` (the flow's own timer, extracted, both modes at three corners) the worst slack with the fill is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene
+     - standard outline, without / with fill (ns)
+     - compact outline, without / with fill (ns)
+   * - func setup, slow
+     - +0.067 / +0.070
+     - +0.072 / +0.015
+   * - func hold, fast
+     - +0.117 / +0.116
+     - +0.101 / +0.098
+   * - shift setup, slow
+     - +1.711 / +1.440
+     - +2.139 / +1.917
+   * - shift hold, fast
+     - +0.117 / +0.116
+     - +0.101 / +0.087
+
+The compact outline keeps only 15 ps on its worst func path (SRAM read data of ``u_edge_list1`` into ``u_stepper``) under this bound. The bound leaves out coupling between signals through floating fill, which no crosstalk analysis covers here. The tables of every scene are in ``runs/tapeout.rst``.
+
 Compact outline (release 1.2)
 -----------------------------
 
