@@ -386,3 +386,43 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0 (router); 0 (sign-off drc)
      - 89,069 (sign-off size check)
      - ``compact.rst``
+   * - release 1.3: release 1.2 rebuilt on a clean worktree, both outlines; fill bound on release 1.2's fill (compact func slow setup -0.047 with fill)
+     - ``fda84c9`` (scripts of ``1838c35``)
+     - GDS, fill bound
+     - +0.067 / +0.072 (func slow, flow timer, without fill)
+     - 0.000 (compact -0.089 with fill)
+     - +0.117 / +0.101 (fast, without fill)
+     - as in release 1.2 (same final DEFs)
+     - 0 (router)
+     - \-
+     - ``tapeout.rst``
+   * - release 1.3: fill kept out of the SRAM and pad cells only; fill bound (compact func slow setup -0.059 with fill)
+     - working tree before ``42f998c``
+     - GDS, fill report, fill bound
+     - as above
+     - 0.000 (compact -0.117 with fill)
+     - as above
+     - as above
+     - 0 (router); kit density deck 0
+     - \-
+     - ``tapeout.rst``
+   * - release 1.3: keep-away 1.0 um on the own layer and 0.5 um on the neighbours for clock and setup nets (fill script refused: Metal2 37.30% global)
+     - working tree before ``42f998c``
+     - GDS (stopped in the fill step)
+     - as above
+     - \-
+     - \-
+     - as above
+     - \-
+     - \-
+     - ``tapeout.rst``
+   * - release 1.3: fill kept out of the cells, off the clock wires' neighbouring layers and 2.42 um from the setup nets; fill bound non-negative on both outlines (compact +0.015)
+     - ``42f998c``
+     - GDS, fill report, fill bound, views, pad tables
+     - +0.070 / +0.015 (func slow, flow timer, with fill)
+     - 0.000
+     - +0.116 / +0.087 (fast, with fill)
+     - as in release 1.2 (same final DEFs)
+     - 0 (router)
+     - \-
+     - ``tapeout.rst``
