@@ -79,10 +79,10 @@ set fill_keepaway_margin 0.25
 # No-fill markers grow the listed wires by these distances in um, on their own layer and on the
 # layers just above and below, and the fill keeps its own 0.42 um from the markers. Extraction adds
 # 94% to a wire flanked by fill 0.42 um away, 14% at 1.42 um and under 1% at 2.42 um, and counts fill on
-# the next layer only where it crosses the wire. The clock nets keep the fill from crossing them
-# and no more, because any growth on their own layer takes Metal2 below its global density
-# target on the compact outline.
-set fill_keepaway_clock_same_layer 0
+# the next layer only where it crosses the wire. The clock nets grow by 1.0 um on their own layer,
+# so fill beside them sits 1.42 um away, except on Metal2, where any growth takes the compact
+# outline below its global density target (37.53% at 0.3 um). Metals not named get no growth.
+set fill_keepaway_clock_same_layer {Metal1 1.0 Metal2 0 Metal3 1.0 Metal4 1.0 Metal5 1.0}
 set fill_keepaway_clock_adjacent_layer 0
 set fill_keepaway_setup_same_layer 2.0
 set fill_keepaway_setup_adjacent_layer 0.5

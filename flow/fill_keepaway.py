@@ -1,8 +1,8 @@
 # No-fill markers along the routed wires of the listed nets of the finished chip
 #
 # klayout -zz -r fill_keepaway.py -rd input=I.gds -rd output=O.gds -rd top=feg_chip -rd def_file=6_final.def
-#   -rd lef_file=sg13g2_tech.lef -rd nets=6_keepaway_nets.txt -rd clock_same_layer=0 -rd clock_adjacent_layer=0
-#   -rd setup_same_layer=2.0 -rd setup_adjacent_layer=0.5
+#   -rd lef_file=sg13g2_tech.lef -rd nets=6_keepaway_nets.txt -rd "clock_same_layer=Metal1 1.0 Metal2 0"
+#   -rd clock_adjacent_layer=0 -rd setup_same_layer=2.0 -rd setup_adjacent_layer=0.5
 import math
 import os
 import sys
@@ -24,26 +24,45 @@ for path in (input, def_file, lef_file, nets):
     if not os.path.isfile(path):
         fail(f"no file {path}")
 
-# Distances in microns by kind of net: on the wire's own layer, and on the layers above and below
-distances = {}
-for kind in KINDS:
-    values = []
-    for where in ("same_layer", "adjacent_layer"):
-        name = f"{kind}_{where}"
-        if name not in globals():
-            fail(f"missing -rd {name}=...")
-        try:
-            values.append(float(globals()[name]))
-        except ValueError:
-            fail(f"{name} {globals()[name]} is not a number")
-        if values[-1] < 0:
-            fail(f"{name} {values[-1]} is negative")
-    distances[kind] = values
-
 # Metal layers, bottom to top
 METALS = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67),
           ("TopMetal1", 126), ("TopMetal2", 134)]
 LEVEL = {name: level for level, (name, number) in enumerate(METALS)}
+
+
+def distance(name, text):
+    try:
+        value = float(text)
+    except ValueError:
+        fail(f"{name} {text} is not a number")
+    if value < 0:
+        fail(f"{name} {value} is negative")
+    return value
+
+
+# Distances in microns by kind of net: on the wire's own layer by metal, and on the layers above
+# and below. A same-layer distance is one number for every metal, or pairs of metal and distance
+# with none on the metals not named.
+distances = {}
+for kind in KINDS:
+    for where in ("same_layer", "adjacent_layer"):
+        if f"{kind}_{where}" not in globals():
+            fail(f"missing -rd {kind}_{where}=...")
+    name = f"{kind}_same_layer"
+    words = globals()[name].split()
+    if len(words) == 1:
+        same = {metal: distance(name, words[0]) for metal, number in METALS}
+    else:
+        if not words or len(words) % 2:
+            fail(f"{name} {' '.join(words)} is not pairs of metal and distance")
+        same = {metal: 0.0 for metal, number in METALS}
+        for metal, text in zip(words[::2], words[1::2]):
+            if metal not in LEVEL:
+                fail(f"{name}: unknown metal {metal}")
+            same[metal] = distance(name, text)
+    name = f"{kind}_adjacent_layer"
+    distances[kind] = (same, distance(name, globals()[name]))
+
 NOFILL = 23
 ORIENTS = {
     "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
@@ -242,8 +261,9 @@ print(f"fill_keepaway: {sum(kind == 'clock' for kind in listed.values())} clock 
       f"{sum(kind == 'setup' for kind in listed.values())} setup nets, {counts['segments']} segments, "
       f"{counts['patches']} patches, {counts['vias']} vias")
 for kind in KINDS:
-    print(f"fill_keepaway: {kind} nets {distances[kind][0]:.3f} um on their own layer, "
-          f"{distances[kind][1]:.3f} um above and below")
+    same, adjacent = distances[kind]
+    layers = ", ".join(f"{metal} {value:.3f}" for metal, value in same.items())
+    print(f"fill_keepaway: {kind} nets {layers} um on their own layer, {adjacent:.3f} um above and below")
 
 # Markers
 layout = pya.Layout()
@@ -264,13 +284,14 @@ def grown(box, distance):
 
 markers = [pya.Region() for metal in METALS]
 for kind in KINDS:
-    same, adjacent = (int(round(value / layout.dbu)) for value in distances[kind])
+    same, adjacent = distances[kind]
+    adjacent = int(round(adjacent / layout.dbu))
     for name, number in METALS:
         level = LEVEL[name]
         boxes = shapes[kind][name]
         if not boxes:
             continue
-        markers[level].insert([grown(box, same) for box in boxes])
+        markers[level].insert([grown(box, int(round(same[name] / layout.dbu))) for box in boxes])
         for neighbour in (level - 1, level + 1):
             if 0 <= neighbour < len(METALS):
                 markers[neighbour].insert([grown(box, adjacent) for box in boxes])
