@@ -72,7 +72,7 @@ The finishing stage writes ``6_final.def`` and a flat ``6_final.v`` without the 
 
 The SRAMs, pad cells and bond pads are the kit's hard layouts, characterized without fill. No document of the kit allows fill inside them (the SRAM and I/O documents say nothing on fill), and SG13G2 Layout Rules, section 5.18, note 2, asks for sensitive areas to be kept clear with the metal no-fill layers. ``flow/fill_keepout.py`` therefore draws the kit's no-fill marker (datatype 23 of the metal) over the outline of every such instance, on each metal that its cell draws: Metal1 to Metal4 over the SRAMs, Metal1 to TopMetal2 over the pad and corner cells (Metal2 only over those pad fillers that draw it), and Metal2 to TopMetal2 over the bond pads. Metal5 and the top metals over the SRAMs, which the SRAM layouts leave empty, are filled as before.
 
-The fill also loads the wires beside it. Grounded fill 0.42 um from a Metal2 wire on both sides adds 94% to the wire's capacitance in the kit's extraction rules, 14% at 1.42 um and under 1% at 2.42 um, and fill on the next layer adds 35 to 41% where it crosses the wire. With release 1.2's fill, the compact outline's worst func path at the slow corner (SRAM read data of ``u_edge_list1`` into ``u_stepper``) lost 0.17 ns and went below zero (``runs/tapeout.rst``). Before streaming, the stage therefore times the routed design in the func mode at the slow corner on its extracted parasitics and lists every clock net and every net of a setup path with less than 0.25 ns of slack. The margin covers the largest loss that the fill bound showed on a func path, 0.171 ns. ``flow/fill_keepaway.py`` grows the wires of the listed setup nets by 2.0 um on their own layer and 0.5 um on the layers above and below, and draws the no-fill marker there, so fill keeps 2.42 um from them on their layer and does not cross them. The clock nets get markers on their outlines on the layers above and below only, so no fill crosses a clock wire. Any growth on their own layer took the compact outline's Metal2 below the fill's global target of 38% (the kit asks 35%), since the clock trees hold 6,400 to 7,000 nets. The settings are in ``flow/backend_settings.tcl``.
+The fill also loads the wires beside it. Grounded fill 0.42 um from a Metal2 wire on both sides adds 94% to the wire's capacitance in the kit's extraction rules, 14% at 1.42 um and under 1% at 2.42 um, and fill on the next layer adds 35 to 41% where it crosses the wire. With release 1.2's fill, the compact outline's worst func path at the slow corner (SRAM read data of ``u_edge_list1`` into ``u_stepper``) lost 0.17 ns and went below zero (``runs/tapeout.rst``). Before streaming, the stage therefore times the routed design in the func mode at the slow corner on its extracted parasitics and lists every clock net and every net of a setup path with less than 0.25 ns of slack. The margin covers the largest loss that the fill bound showed on a func path, 0.171 ns. ``flow/fill_keepaway.py`` grows the wires of the listed setup nets by 2.0 um on their own layer and 0.5 um on the layers above and below, and draws the no-fill marker there, so fill keeps 2.42 um from them on their layer and does not cross them. The clock nets are grown by 1.0 um on their own layer, so fill keeps 1.42 um from them, and get markers on their outlines on the layers above and below, so no fill crosses a clock wire. Metal2 is the exception: with the clock trees' 6,400 to 7,000 nets, any growth there took the compact outline's Metal2 below the fill's global target of 38% (37.53% at 0.3 um; the kit asks 35%), so on Metal2 the clock wires keep the usual 0.42 um. The settings are in ``flow/backend_settings.tcl``.
 
 The fill steps:
 

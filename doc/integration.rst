@@ -355,11 +355,11 @@ The GDS carries all the fill that the kit's density rules ask for, so no fill st
      - only in the ring between the core and the seal ring
    * - no-fill markers (datatype 23 of each metal)
      - \-
-     - over the SRAM outlines on Metal1 to Metal4, over the pad cells on the metals they draw, over the bond pads on Metal2 to TopMetal2, along the clock wires on the layers above and below them, and 2 um around the wires of the setup-critical nets
+     - over the SRAM outlines on Metal1 to Metal4, over the pad cells on the metals they draw, over the bond pads on Metal2 to TopMetal2, 1 um around the clock wires on their own layer (except Metal2) and along them on the layers above and below, and 2 um around the wires of the setup-critical nets
 
 The SRAMs keep fill over them on Metal5 and the top metals, which their layouts do not use. A fill run of the integrator's, for example after the chip is merged into a larger die, must keep out of the no-fill markers. ``make fill-report`` shows that no fill lies inside a cell's outline on a layer that the cell draws, and gives every layer's density.
 
-Sign-off times the routed layout without the fill, and the views above are without it too. The fill's effect is bounded by ``make -f tools/backend.mk fill-timing``, which times the layout with every fill shape tied to VSS. Grounded fill adds at least as much capacitance to ground as floating fill does. On the builds of commit ``42f998c`` (the flow's own timer, extracted, both modes at three corners) the worst slack with the fill is:
+Sign-off times the routed layout without the fill, and the views above are without it too. The fill's effect is bounded by ``make -f tools/backend.mk fill-timing``, which times the layout with every fill shape tied to VSS. Grounded fill adds at least as much capacitance to ground as floating fill does. On the builds of commit ``4e0f61d`` (the flow's own timer, extracted, both modes at three corners) the worst slack with the fill is:
 
 .. list-table::
    :header-rows: 1
@@ -368,19 +368,19 @@ Sign-off times the routed layout without the fill, and the views above are witho
      - standard outline, without / with fill (ns)
      - compact outline, without / with fill (ns)
    * - func setup, slow
-     - +0.067 / +0.070
-     - +0.072 / +0.015
+     - +0.067 / +0.066
+     - +0.072 / +0.034
    * - func hold, fast
-     - +0.117 / +0.116
+     - +0.117 / +0.117
      - +0.101 / +0.098
    * - shift setup, slow
-     - +1.711 / +1.440
-     - +2.139 / +1.917
+     - +1.711 / +1.551
+     - +2.139 / +2.040
    * - shift hold, fast
-     - +0.117 / +0.116
-     - +0.101 / +0.087
+     - +0.117 / +0.117
+     - +0.101 / +0.098
 
-The compact outline keeps only 15 ps on its worst func path (SRAM read data of ``u_edge_list1`` into ``u_stepper``) under this bound. The bound leaves out coupling between signals through floating fill, which no crosstalk analysis covers here. The tables of every scene are in ``runs/tapeout.rst``.
+The compact outline keeps 34 ps on its worst func path (SRAM read data of ``u_edge_list1`` into ``u_stepper``) under this bound. The bound leaves out coupling between signals through floating fill, which no crosstalk analysis covers here. The tables of every scene are in ``runs/tapeout.rst``.
 
 Compact outline (release 1.2)
 -----------------------------

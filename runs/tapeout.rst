@@ -3,7 +3,7 @@ Tape-out checks (release 1.3)
 
 Release 1.2 left three things of a tape-out unshown on both outlines: the kit's extra DRC rules had never run, the metal fill was not in the timing, and the fill went into free gaps inside the SRAM and pad cells. This record holds the measurements on release 1.2's layouts, the changes, and the same measurements after them.
 
-The release 1.2 layouts were rebuilt on a clean worktree of ``fda84c9`` with ``build/`` linked to an empty folder (``make place`` and ``make -f tools/backend.mk finish BACKEND_ECO=1``, each outline). Their final DEFs have the SHA-256 sums of release 1.2's runs (standard ``dea60f7e...``, as in release 1.1, compact ``e98f3513...``). The release 1.3 layouts come from the same flow with the new finishing steps of ``42f998c``. Their final DEFs, netlists and databases are byte for byte those of release 1.2: only the GDS changes.
+The release 1.2 layouts were rebuilt on a clean worktree of ``fda84c9`` with ``build/`` linked to an empty folder (``make place`` and ``make -f tools/backend.mk finish BACKEND_ECO=1``, each outline). Their final DEFs have the SHA-256 sums of release 1.2's runs (standard ``dea60f7e...``, as in release 1.1, compact ``e98f3513...``). The release 1.3 layouts come from the same flow with the new finishing steps of ``4e0f61d``. Their final DEFs, netlists and databases are byte for byte those of release 1.2: only the GDS changes.
 
 Fill inside the cells
 ---------------------
@@ -64,7 +64,7 @@ Fill inside the cells
      - 0
      - 0
 
-The report fails on both release 1.2 files (11 cell groups and layers each) and passes on both release 1.3 files. Fill still lies inside outlines on layers that the cells do not draw, which the kit's layouts leave free: Metal5 and the top metals over the SRAMs (203,146 um2 of Metal5 in the standard outline), Metal2 in the pad fillers and corners that have none (507,456 um2), and Metal1 under the bond pads (114,420 um2). No document of the kit allows fill inside these cells or forbids it on their empty layers. SG13G2 Layout Rules, section 5.18, note 2, asks for sensitive areas to be kept clear with the no-fill layers. The SRAM datasheets and the I/O documents say nothing on fill.
+The report fails on both release 1.2 files (11 cell groups and layers each) and passes on both release 1.3 files. Fill still lies inside outlines on layers that the cells do not draw, which the kit's layouts leave free: Metal5 and the top metals over the SRAMs (204,883 um2 of Metal5 in the standard outline), Metal2 in the pad fillers and corners that have none (507,473 um2), and Metal1 under the bond pads (114,420 um2). No document of the kit allows fill inside these cells or forbids it on their empty layers. SG13G2 Layout Rules, section 5.18, note 2, asks for sensitive areas to be kept clear with the no-fill layers. The SRAM datasheets and the I/O documents say nothing on fill.
 
 Density
 -------
@@ -95,9 +95,9 @@ Density in percent of the die, as the kit's density deck computes it (``make fil
    * - Metal1
      - 28.76 / 30.28
      - 46.16 / 44.91
-     - 45.51 / 44.17
+     - 45.38 / 44.17
      - 46.42 / 44.50
-     - 45.54 / 43.83
+     - 45.43 / 43.77
    * - Metal2
      - 12.70 / 14.05
      - 41.43 / 34.30
@@ -107,21 +107,21 @@ Density in percent of the die, as the kit's density deck computes it (``make fil
    * - Metal3
      - 28.74 / 31.05
      - 44.57 / 37.57
-     - 43.46 / 35.38
+     - 42.63 / 33.41
      - 45.31 / 37.12
-     - 44.25 / 34.81
+     - 43.48 / 32.71
    * - Metal4
      - 26.69 / 28.96
      - 47.75 / 43.89
-     - 47.19 / 42.24
+     - 46.39 / 40.23
      - 49.06 / 43.79
-     - 48.20 / 41.91
+     - 47.24 / 39.91
    * - Metal5
      - 24.86 / 26.99
      - 48.33 / 46.01
-     - 48.23 / 45.87
+     - 48.05 / 45.58
      - 49.80 / 47.50
-     - 49.69 / 47.04
+     - 49.50 / 46.14
    * - TopMetal1
      - 29.37 / 30.36
      - 47.50
@@ -135,7 +135,7 @@ Density in percent of the die, as the kit's density deck computes it (``make fil
      - 45.59
      - 43.96
 
-The highest window with fill is 52.94% (compact Metal5), against a maximum of 75%. The compact outline's Metal2 stands at 38.04% global, just above the fill script's own target of 38% and 3% above the kit's minimum. The kit's density deck alone (``run_drc.py --density_only``) passed on both outlines with the keep-out markers and no keep-away yet (913 and 694 s). The report's global figures equal the deck's to 0.01%.
+The highest window with fill is 52.94% (compact Metal5, release 1.2), against a maximum of 75%. The compact outline's Metal2 stands at 38.04% global, just above the fill script's own target of 38% and 3% above the kit's minimum. The kit's density deck alone (``run_drc.py --density_only``) passed on both outlines with the keep-out markers and no keep-away yet (913 and 694 s). The lowest window of release 1.3 is 32.71% (compact Metal3), against 25%. The report's global figures equal the deck's to 0.01%.
 
 Fill and timing
 ---------------
@@ -167,27 +167,59 @@ Release 1.2's fill (standard outline: 1,253,273 shapes, total net capacitance at
 
 The compact outline's func slow setup went negative at two endpoints, ``u_stepper.r0_data1[21]`` (-0.047 ns) and ``r0_data1[30]`` (+0.113 to -0.042 ns, a loss of 0.155 ns), TNS -0.089 ns. Both take read data of the ``u_edge_list1`` SRAM. On the keep-out fill (before the keep-away) the same path lost 0.132 ns: the launch clock at the SRAM came 0.284 ns later, the capture clock 0.246 ns later, and the data path took 0.100 ns more. The nets that gained the most were clock nets (the root net ``clknet_0__000385_`` +86 to +130 fF, the clk pad's unbuffered channel wire 43 to 74 fF) and long data nets of 150 to 450 fF (+64 to +99 fF each). The shift mode's ``spi_miso`` lost up to 0.35 ns, about 0.21 ns of it clock latency, since the tester's strobe is an ideal clock, but kept over 1.3 ns.
 
-The fix keeps the fill from crossing any clock wire on the layers above and below, and 2.42 um from the wires of the func setup paths under 0.25 ns at the slow corner on their own layer (``doc/backend.rst``, Finishing). The first try grew every listed wire by 1.0 um on its own layer and 0.5 um on the neighbouring ones. It took Metal2 to 37.30% global and a window to 28.65%, and the fill script refused it. A growth of 0.6 um on the clock nets' own layer passed on the standard outline (38.20%) but would not on the compact one, and 0.3 um failed there (37.53%). The clock nets therefore keep only the crossing rule. The lists hold 7,048 clock and 34 setup nets (standard) and 6,424 and 28 (compact), and the markers cover 0.31 mm2 over all layers.
+The fix keeps the fill from crossing any clock wire on the layers above and below, and 2.42 um from the wires of the func setup paths under 0.25 ns at the slow corner on their own layer (``doc/backend.rst``, Finishing). Three tries:
 
-Release 1.3's fill, worst slack in ns without and with fill:
+1. Every listed wire grown by 1.0 um on its own layer and 0.5 um on the neighbouring ones. Metal2 fell to 37.30% global and a window to 28.65%, and the fill script refused it. In scratch runs of the fill alone, a clock growth of 0.6 um on every layer passed on the standard outline (Metal2 38.20%) but would not on the compact one, and 0.3 um failed there (37.53%).
+2. Clock wires with the crossing rule only, setup nets 2.0 um on their own layer and 0.5 um on the others (``42f998c``). Density passed and the bound was non-negative everywhere, with 15 ps left on the compact outline: its worst path lost 0.057 ns, about 0.021 ns of it clock, since the clock wires still had fill 0.42 um beside them on their own layer.
+3. As try 2, with the clock wires also grown 1.0 um on their own layer on every metal but Metal2 (``4e0f61d``, kept). The fill then keeps 1.42 um from them, where the extraction adds 14% instead of 94%.
+
+The lists hold 7,048 clock and 34 setup nets (standard) and 6,424 and 28 (compact). In the standard outline the markers of try 3 cover 0.230, 0.063, 0.427, 0.297, 0.222 and 0.018 mm2 on Metal1 to TopMetal1 (try 2: 0.036, 0.063, 0.082, 0.070, 0.040, 0.018).
+
+Worst slack in ns without fill and with the fill of try 2 and try 3:
 
 .. list-table::
    :header-rows: 1
 
    * - scene
-     - standard, without / with
-     - compact, without / with
-   * - func setup, slow / typ / fast
-     - +0.067 / +0.070, +0.302 / +0.305, +0.465 / +0.466
-     - +0.072 / +0.015, +0.339 / +0.336, +0.497 / +0.497
+     - standard, without / try 2 / try 3
+     - compact, without / try 2 / try 3
+   * - func setup, slow
+     - +0.067 / +0.070 / +0.066
+     - +0.072 / +0.015 / +0.034
+   * - func setup, typ / fast
+     - +0.302 / +0.305 / +0.301, +0.465 / +0.466 / +0.463
+     - +0.339 / +0.336 / +0.337, +0.497 / +0.497 / +0.496
    * - func hold, slow / typ / fast
-     - +0.373 / +0.373, +0.212 / +0.212, +0.117 / +0.116
-     - +0.238 / +0.255, +0.157 / +0.172, +0.101 / +0.098
+     - +0.373 / +0.373 / +0.377, +0.212 / +0.212 / +0.214, +0.117 / +0.116 / +0.117
+     - +0.238 / +0.255 / +0.238, +0.157 / +0.172 / +0.172, +0.101 / +0.098 / +0.098
    * - shift setup, slow / typ / fast
-     - +1.711 / +1.440, +4.746 / +4.579, +6.286 / +6.184
-     - +2.139 / +1.917, +5.016 / +4.880, +6.481 / +6.385
+     - +1.711 / +1.440 / +1.551, +4.746 / +4.579 / +4.651, +6.286 / +6.184 / +6.231
+     - +2.139 / +1.917 / +2.040, +5.016 / +4.880 / +4.950, +6.481 / +6.385 / +6.438
    * - shift hold, slow / typ / fast
-     - +0.373 / +0.350, +0.212 / +0.211, +0.117 / +0.116
-     - +0.238 / +0.232, +0.157 / +0.147, +0.101 / +0.087
+     - +0.373 / +0.350 / +0.377, +0.212 / +0.211 / +0.214, +0.117 / +0.116 / +0.117
+     - +0.238 / +0.232 / +0.238, +0.157 / +0.147 / +0.165, +0.101 / +0.087 / +0.098
 
-TNS is 0 in every scene. The compact outline keeps 15 ps on ``r0_data1[21]``, whose path now loses 0.057 ns: about 0.021 ns of clock, since the clock wires still have fill beside them on their own layer, and 0.035 ns on the listed data nets, which gain 1 to 3 fF each. The largest loss on a func slow path outside the list is 0.090 ns (``r0_data1[61]``, +0.441 to +0.351 ns). Total net capacitance at typical rises 14.9% (standard) and 12.6% (compact). ``scripts/fill_compare.py --min-slack 0`` failed on the keep-out fill's compact reports (``func slow setup -0.059``) and passes on both outlines now.
+TNS is 0 in every scene with the fill of tries 2 and 3. With try 3 the compact outline keeps 34 ps on ``r0_data1[21]``, whose path loses 0.038 ns (0.057 in try 2), and ``r0_data1[30]`` keeps 84 ps. The largest loss on a func slow path outside the list is 0.092 ns (``r0_data1[61]``, +0.441 to +0.350 ns). On the standard outline the worst endpoints are the output ports ``out_data[0]`` to ``out_data[3]``, which move by 1 ps or less. Total net capacitance at typical rises 14.0% (standard) and 11.8% (compact), against 16.0% and 13.6% with release 1.2's fill. ``scripts/fill_compare.py --min-slack 0`` failed on the keep-out fill's compact reports (``func slow setup -0.059``) and passes on both outlines with tries 2 and 3.
+
+The kit's extra DRC rules
+-------------------------
+
+The sign-off command's DRC check with ``extra_rules = true`` ran on release 1.2's GDS of each outline (``signoff run signoff/feg_chip.toml --only drc -j 4``, and ``feg_chip_compact.toml``, on the rebuild above, with the configuration's extra rules switched on in that worktree only). The check ran 863 KLayout rules and the density rules, against 591 and density without the extra rules. The kit's SRAM, pad and bond pad cells are black boxes to it, checked at their edges only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - markers (main, density, extra)
+     - not counted
+     - run time
+     - peak memory of the check
+   * - standard, release 1.2
+     - 0 (PASS, 3 of 3 items)
+     - 847 where a bond pad meets its pad cell (Pad.fR on Metal2 to TopMetal2), as without the extra rules
+     - 2 h 55 min (10,521 s)
+     - 26.4 GB (sum over its processes, proportional set size); largest process 9.8 GB
+
+The extra rules run in six parts beside the main and density decks. Five of them ended within 70 minutes, while the sixth, with the front-end rules (NWell, pSD, Cont, GatPoly and their kin), ran on one core for 2 h 48 min and set the run time. The check's processes peaked at 26.4 GB in its first hour, when all parts ran together, and held about 10 GB after. The runs were not alone on the machine as the plan asked: the layout rebuilds, the fill runs and, from 17:47 on, the other outline's check ran beside the standard one. They never took more than 38 GB together, so the figures are the check's own, but its run time may be somewhat longer than alone.
+
+A sign-off call peaks near 43 GB of the machine's 47 GB on its own (release 1.2, ``runs/compact.rst``), so the two do not fit together. ``make signoff`` therefore runs the extra rules as a second call on the same build after the main call (``make drc-extra``), and a sign-off of one outline now takes about 85 minutes plus about three hours.
