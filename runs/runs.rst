@@ -426,3 +426,33 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0 (router)
      - \-
      - ``tapeout.rst``
+   * - release 1.3: clock wires also 1.42 um from the fill on their own layer except Metal2 (try 3, kept); fill bound non-negative (compact +0.034)
+     - ``4e0f61d``
+     - GDS, fill report, fill bound
+     - +0.066 / +0.034 (func slow, flow timer, with fill)
+     - 0.000
+     - +0.117 / +0.098 (fast, with fill)
+     - as in release 1.2 (same final DEFs)
+     - 0 (router)
+     - \-
+     - ``tapeout.rst``
+   * - release 1.3: sign-off DRC with the kit's extra rules on release 1.2's standard GDS (PASS, 0 markers, 847 Pad.fR not counted; 2 h 55 min, 26.4 GB)
+     - ``fda84c9`` (extra rules switched on in the worktree)
+     - DRC (main, density, extra)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (sign-off drc with extra rules)
+     - \-
+     - ``tapeout.rst``
+   * - release 1.3: the same on release 1.2's compact GDS (PASS, 0 markers; 2 h 30 min, 24.6 GB)
+     - ``fda84c9`` (extra rules switched on in the worktree)
+     - DRC (main, density, extra)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (sign-off drc with extra rules)
+     - \-
+     - ``tapeout.rst``

@@ -219,7 +219,12 @@ The sign-off command's DRC check with ``extra_rules = true`` ran on release 1.2'
      - 847 where a bond pad meets its pad cell (Pad.fR on Metal2 to TopMetal2), as without the extra rules
      - 2 h 55 min (10,521 s)
      - 26.4 GB (sum over its processes, proportional set size); largest process 9.8 GB
+   * - compact, release 1.2
+     - 0 (PASS, 3 of 3 items)
+     - the same 847
+     - 2 h 30 min (8,970 s)
+     - 24.6 GB; largest process 9.0 GB
 
-The extra rules run in six parts beside the main and density decks. Five of them ended within 70 minutes, while the sixth, with the front-end rules (NWell, pSD, Cont, GatPoly and their kin), ran on one core for 2 h 48 min and set the run time. The check's processes peaked at 26.4 GB in its first hour, when all parts ran together, and held about 10 GB after. The runs were not alone on the machine as the plan asked: the layout rebuilds, the fill runs and, from 17:47 on, the other outline's check ran beside the standard one. They never took more than 38 GB together, so the figures are the check's own, but its run time may be somewhat longer than alone.
+The extra rules run in six parts beside the main and density decks. Five of them ended within 70 minutes (standard), while the sixth, with the front-end rules (NWell, pSD, Cont, GatPoly and their kin), ran on one core for 2 h 48 min (standard) and 2 h 24 min (compact) and set the run time. Neither outline has a marker of the extra rules, so nothing needed a fix and no row went to the pending list. The check's processes peaked at 26.4 GB in its first hour, when all parts ran together, and held about 10 GB after. The runs were not alone on the machine as the plan asked: the layout rebuilds, the fill runs, the continuous integration run and each other's check ran beside them (the compact check from 17:47, the standard one until 19:20). They never took more than 38 GB together, so the figures are the check's own, but its run time may be somewhat longer than alone.
 
 A sign-off call peaks near 43 GB of the machine's 47 GB on its own (release 1.2, ``runs/compact.rst``), so the two do not fit together. ``make signoff`` therefore runs the extra rules as a second call on the same build after the main call (``make drc-extra``), and a sign-off of one outline now takes about 85 minutes plus about three hours.
