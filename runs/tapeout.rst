@@ -228,3 +228,8 @@ The sign-off command's DRC check with ``extra_rules = true`` ran on release 1.2'
 The extra rules run in six parts beside the main and density decks. Five of them ended within 70 minutes (standard), while the sixth, with the front-end rules (NWell, pSD, Cont, GatPoly and their kin), ran on one core for 2 h 48 min (standard) and 2 h 24 min (compact) and set the run time. Neither outline has a marker of the extra rules, so nothing needed a fix and no row went to the pending list. The check's processes peaked at 26.4 GB in its first hour, when all parts ran together, and held about 10 GB after. The runs were not alone on the machine as the plan asked: the layout rebuilds, the fill runs, the continuous integration run and each other's check ran beside them (the compact check from 17:47, the standard one until 19:20). They never took more than 38 GB together, so the figures are the check's own, but its run time may be somewhat longer than alone.
 
 A sign-off call peaks near 43 GB of the machine's 47 GB on its own (release 1.2, ``runs/compact.rst``), so the two do not fit together. ``make signoff`` therefore runs the extra rules as a second call on the same build after the main call (``make drc-extra``), and a sign-off of one outline now takes about 85 minutes plus about three hours.
+
+Checks of release 1.3's GDS
+---------------------------
+
+Before the sign-off runs, single checks of the sign-off command ran on release 1.3's standard layout (build of ``4e0f61d``): ``signoff run signoff/feg_chip.toml --only lvs -j 4`` gave ``PASS lvs 24 of 24 items passed`` in 46 minutes (largest process 7.6 GB), so the new fill and its no-fill markers change nothing that the extraction sees. The whole sign-off of the final GDS of either outline, and the release runs, have not been run yet.
