@@ -456,3 +456,13 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0 (sign-off drc with extra rules)
      - \-
      - ``tapeout.rst``
+   * - release 1.3: single sign-off LVS checks on the final GDS of both outlines (24 of 24 each; 46 and 35 min)
+     - ``4e0f61d``
+     - LVS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``tapeout.rst``
