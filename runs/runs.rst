@@ -466,3 +466,13 @@ Each row is one run of the flow; records of the runs that decided something are 
      - \-
      - \-
      - ``tapeout.rst``
+   * - release 1.3: ``make drc-extra`` on the standard outline's final GDS (PASS, 0 markers, 847 Pad.fR not counted; 2 h 35 min, 27.5 GB)
+     - ``4e0f61d``
+     - DRC (main, density, extra)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (sign-off drc with extra rules)
+     - \-
+     - ``tapeout.rst``

@@ -232,4 +232,4 @@ A sign-off call peaks near 43 GB of the machine's 47 GB on its own (release 1.2,
 Checks of release 1.3's GDS
 ---------------------------
 
-Before the sign-off runs, single checks of the sign-off command ran on release 1.3's standard layout (build of ``4e0f61d``): ``signoff run signoff/feg_chip.toml --only lvs -j 4`` gave ``PASS lvs 24 of 24 items passed`` in 46 minutes (largest process 7.6 GB), and ``signoff run signoff/feg_chip_compact.toml --only lvs -j 4`` on the compact layout gave the same, 24 of 24, in 35 minutes, beside the extra-rule check of the standard layout. The new fill and its no-fill markers change nothing that the extraction sees. The extra-rule check of the standard layout's final GDS (``make drc-extra``) was started at 20:38 and had not ended when this record was written. The whole sign-off of the final GDS of either outline, and the release runs, have not been run yet.
+Before the sign-off runs, single checks of the sign-off command ran on release 1.3's standard layout (build of ``4e0f61d``): ``signoff run signoff/feg_chip.toml --only lvs -j 4`` gave ``PASS lvs 24 of 24 items passed`` in 46 minutes (largest process 7.6 GB), and ``signoff run signoff/feg_chip_compact.toml --only lvs -j 4`` on the compact layout gave the same, 24 of 24, in 35 minutes, beside the extra-rule check of the standard layout. The new fill and its no-fill markers change nothing that the extraction sees. The extra-rule check of the standard layout's final GDS, ``make drc-extra SIGNOFF_ARGS="-j 4"`` (``signoff/feg_chip_extra.toml``), gave ``PASS drc 3 of 3 items passed`` in 2 h 35 min (9,295 s): 0 markers in the main, density and extra rules, and the same 847 Pad.fR markers not counted. Its processes peaked at 27.5 GB, with the compact LVS beside it. The compact layout's final GDS has not had the extra rules yet. The whole sign-off of the final GDS of either outline, and the release runs, have not been run yet.
