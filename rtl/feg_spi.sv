@@ -3,6 +3,8 @@
 // spi_cs_n is high or rst is asserted, never in test mode. Requests reach clk
 // as toggles, with the address and write data held on the sclk side, and a
 // read is captured during the turnaround bits for the data phase to shift out.
+// clk answers each request with an acknowledge toggle, which the sclk side
+// checks before it sends held data or raises a write, because clk can stop.
 module feg_spi
   import feg_pkg::*;
 (
@@ -73,14 +75,15 @@ module feg_spi
   logic [6:0]  read_address;
   logic [6:0]  write_address;
   logic [31:0] write_data;
-  logic        ack_at_sclk;
+  logic [1:0]  ack_at_sclk;
+  logic        read_in_step;
+  logic        write_in_step;
   logic        read_phase;
 
   // clk side
   logic        read_toggle_at_core;
   logic        write_toggle_at_core;
-  logic        ack_toggle;
-  logic        write_seen;
+  logic [1:0]  ack_toggle;
   logic        read_request;
   logic        write_request;
   logic [31:0] read_value;
@@ -138,6 +141,14 @@ module feg_spi
     end
   end
 
+  // acknowledges from clk, read [0] and write [1]
+  feg_sync #(.WIDTH(2)) u_ack_sync (
+    .clk (spi_sclk),
+    .rst (1'b0),
+    .d   (ack_toggle),
+    .q   (ack_at_sclk)
+  );
+
   // requests to clk
   // Only rst clears the toggles, because they must stay in step with the
   // clk side across frames.
@@ -149,10 +160,15 @@ module feg_spi
     end
   end
 
+  // A write is dropped while clk has not taken the previous one, which happens
+  // only while clk is stopped. Sending it would turn the toggle back, cancel
+  // the waiting write and change the held data under clk.
+  assign write_in_step = ack_at_sclk[1] == write_toggle;
+
   always_ff @(posedge spi_sclk or posedge link_clear) begin
     if (link_clear) begin
       write_toggle <= 1'b0;
-    end else if (bit_count == 6'd47 && !command[7]) begin
+    end else if (bit_count == 6'd47 && !command[7] && write_in_step) begin
       write_toggle <= !write_toggle;
     end
   end
@@ -164,7 +180,7 @@ module feg_spi
   end
 
   always_ff @(posedge spi_sclk) begin
-    if (bit_count == 6'd47 && !command[7]) begin
+    if (bit_count == 6'd47 && !command[7] && write_in_step) begin
       write_address <= command[6:0];
       write_data <= {data_shift, spi_mosi};
     end
@@ -172,20 +188,23 @@ module feg_spi
 
   // read data out
   // spi_miso comes from a falling-edge flop, half a period ahead of the
-  // master's sampling edge. The hold register is loaded only once the
-  // acknowledge toggle shows that clk has captured it.
-  feg_sync u_ack_sync (
-    .clk (spi_sclk),
-    .rst (1'b0),
-    .d   (ack_toggle),
-    .q   (ack_at_sclk)
-  );
+  // master's sampling edge. The hold register is sent only if the handshake
+  // was in step at the command byte and the acknowledge has since followed
+  // this frame's toggle. With clk stopped, the acknowledge equals the toggle
+  // again after every second read, and read_hold is then stale.
+  always_ff @(posedge spi_sclk or posedge frame_clear) begin
+    if (frame_clear) begin
+      read_in_step <= 1'b0;
+    end else if (bit_count == 6'd7 && command[6]) begin
+      read_in_step <= ack_at_sclk[0] == read_toggle;
+    end
+  end
 
   always_ff @(posedge spi_sclk or posedge frame_clear) begin
     if (frame_clear) begin
       read_shift <= '0;
     end else if (bit_count == 6'd15) begin
-      read_shift <= (command[7] && ack_at_sclk == read_toggle) ? read_hold : 32'd0;
+      read_shift <= (command[7] && read_in_step && ack_at_sclk[0] == read_toggle) ? read_hold : 32'd0;
     end else begin
       read_shift <= {read_shift[30:0], 1'b0};
     end
@@ -216,16 +235,14 @@ module feg_spi
     .q   (write_toggle_at_core)
   );
 
-  assign read_request = read_toggle_at_core != ack_toggle;
-  assign write_request = write_toggle_at_core != write_seen;
+  assign read_request = read_toggle_at_core != ack_toggle[0];
+  assign write_request = write_toggle_at_core != ack_toggle[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ack_toggle <= 1'b0;
-      write_seen <= 1'b0;
+      ack_toggle <= '0;
     end else begin
-      ack_toggle <= read_toggle_at_core;
-      write_seen <= write_toggle_at_core;
+      ack_toggle <= {write_toggle_at_core, read_toggle_at_core};
     end
   end
 
