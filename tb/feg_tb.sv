@@ -89,10 +89,17 @@ module feg_tb;
   int unsigned random_state = 32'h9E37_79B9;
 
   // clocks
+  // clk stops low after its current cycle while clk_stopped is set
+  bit clk_stopped = 0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      if (clk_stopped) wait (!clk_stopped);
+      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns / 2.0) clk = 1'b0;
+    end
   end
 
   initial begin
@@ -1053,6 +1060,21 @@ module feg_tb;
     // an abort between pages still ends with an ABORT marker
     abort_page(32'h0, 7'h00);
     expect_register(RegControl, 32'h0, "CONTROL after an abort");
+
+    // reads with clk stopped return zero
+    spi_write(RegIrqEnable, 32'h25);
+    expect_register(RegConfig, 32'h0000_080C, "CONFIG before clk stops");
+    clk_stopped = 1;
+    @(negedge clk);
+    #200;
+    expect_register(RegId, 32'h0, "ID with clk stopped");
+    expect_register(RegConfig, 32'h0, "CONFIG with clk stopped");
+    expect_register(RegIrqEnable, 32'h0, "IRQ_ENABLE with clk stopped");
+    expect_register(RegId, 32'h0, "second ID with clk stopped");
+    clk_stopped = 0;
+    expect_register(RegId, ChipId, "ID after clk restarts");
+    expect_register(RegConfig, 32'h0000_080C, "CONFIG after clk restarts");
+    expect_register(RegIrqEnable, 32'h25, "IRQ_ENABLE after clk restarts");
   endtask
 
   initial begin

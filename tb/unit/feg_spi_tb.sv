@@ -8,11 +8,22 @@ module feg_spi_tb;
   // clock and reset
   logic clk = 1'b0;
   logic rst = 1'b1;
+  bit   clk_stopped = 1'b0;
 
+  // clk stops low after its current cycle and restarts with a rising edge half a cycle after the release
   initial begin
     #(1ps * $urandom_range(1, 8695));
-    forever #(8.695ns / 2.0) clk = !clk;
+    forever begin
+      if (clk_stopped) wait (!clk_stopped);
+      #(8.695ns / 2.0) clk = 1'b1;
+      #(8.695ns / 2.0) clk = 1'b0;
+    end
   end
+
+  task automatic stop_clk();
+    clk_stopped = 1'b1;
+    @(negedge clk);
+  endtask
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s at %0.1f ns", reason, $realtime / 1ns);
@@ -418,6 +429,43 @@ module feg_spi_tb;
     rst <= 1'b0;
     expect_register(7'h03, 32'd0, "first frame after reset");
     expect_register(7'h00, 32'hFE60_0001, "ID after second reset");
+
+    // reads with clk stopped return zero
+    write_register(7'h03, 32'h0000_0015);
+    expect_register(7'h0C, {16'd0, 8'(SORT_WINDOW), 8'(LEVEL_DEPTH)}, "CONFIG before clk stops");
+    stop_clk();
+    #200ns;
+    expect_register(7'h00, 32'd0, "ID with clk stopped");
+    expect_register(7'h0C, 32'd0, "CONFIG with clk stopped");
+    expect_register(7'h03, 32'd0, "IRQ_ENABLE with clk stopped");
+    expect_register(7'h00, 32'd0, "second ID with clk stopped");
+    clk_stopped = 1'b0;
+    expect_register(7'h00, 32'hFE60_0001, "ID after clk restarts");
+    expect_register(7'h0C, {16'd0, 8'(SORT_WINDOW), 8'(LEVEL_DEPTH)}, "CONFIG after clk restarts");
+    expect_register(7'h03, 32'h0000_0015, "IRQ_ENABLE after clk restarts");
+
+    // The first write made while clk is stopped waits for clk, and a later one
+    // is dropped. clk restarts 10 ns before the last bit of the abort write, in
+    // the window where a turned-back toggle would be taken twice.
+    stop_clk();
+    pulses = abort_pulses;
+    frame(1'b0, 7'h03, 32'h0000_002A, 48);
+    fork
+      frame(1'b0, 7'h01, 32'h0000_0100, 48);
+      begin
+        wait (bit_index == 47);
+        #(sclk_half - 10ns);
+        clk_stopped = 1'b0;
+      end
+    join
+    repeat (10) @(posedge clk);
+    if (abort_pulses - pulses > 1) begin
+      fail("one abort write gave more than one pulse");
+    end
+    expect_register(7'h03, 32'h0000_002A, "write made while clk was stopped");
+    expect_register(7'h01, 32'h0000_0000, "CONTROL after a dropped write");
+    write_register(7'h03, 32'h0000_0033);
+    expect_register(7'h03, 32'h0000_0033, "write after clk restarts");
 
     $display("BENCH PASS");
     $finish;
