@@ -5,7 +5,8 @@ module feg_reset_sync (
   output logic rst_out
 );
 
-  // rst_n is synchronous to every clock, so no asynchronous assert is needed
+  // The reset is asserted and released on the domain's own clock, so a domain
+  // is reset only while its clock runs.
   logic [1:0] chain;
 
   always_ff @(posedge clk) begin
