@@ -73,7 +73,7 @@ rst_n is active low. Every clock domain takes it through its own two-flop reset 
 4. Release rst_n. An SPI frame may start at once. in_ready rises a few in_clk cycles later, and the SoC sends its first byte when it sees in_ready high. The output port leaves reset at most nine out_board_clk cycles after rst_n rises and counts credit transitions from the tenth cycle on.
 5. Software reads ID (0xFE60_0001) and CONFIG, and writes IRQ_ENABLE, which the reset cleared.
 
-After every core reset the stack hash clears its valid bits for 512 clk cycles (4.5 us). Lookups wait for the clear, so the SoC need not. The level table's SRAMs keep their contents through every reset and start unknown at power-up, so every level that a page uses must have been written by a LEVEL record since power-up. out_data is not reset and holds its last value (after power-up, any value) while out_valid is low.
+After every core reset the stack hash clears its valid bits for 512 clk cycles (4.5 us). Lookups wait for the clear, so the SoC need not. The level table's SRAMs keep their contents through every reset and start unknown at power-up, so every level that a page uses must have been written by a LEVEL record since power-up. out_data is not reset. While out_valid is low it holds its last value (after power-up, any value), except that it can change once, in the first cycle of a reset of the output port or the core.
 
 Input port
 ----------
@@ -158,7 +158,7 @@ Only rst_n resets the registers. The ones that software needs are:
    * - 0x08
      - SNAPSHOT
      - W
-     - any write copies the three counters below at once
+     - any write copies the counters at 0x09 to 0x0B and 0x10 to 0x15 at once
    * - 0x09
      - SNAP_CROSSINGS
      - R
@@ -246,6 +246,8 @@ Software can hold the core, the input port or the output port alone in reset thr
 A port leaves reset a few cycles of its own clock after the bit clears. The write passes the SPI synchronizers on clk and then the port's reset synchronizer, which takes under 100 ns at the functional clock rates, far less than one SPI frame (4.8 us at 10 MHz). Software can therefore clear the bit, send one more frame (a read of CONTROL, for example), and then let the SoC or the receiver restart.
 
 The SoC must stop sending at a record boundary before it resets the core or the input port, and restart with a PAGE_START, because bytes sent during the reset are lost. After a core or output-port reset the receiver discards what it holds of the page and restarts its credit count from zero.
+
+in_clk and out_board_clk must run at their rated frequency while the core or their own port is in reset, and until that port has left reset. Each side of a port's FIFO clears its pointers on its own clock, and a FIFO of which one side has missed the reset hands out old records again.
 
 Aborts and known limits
 -----------------------

@@ -55,7 +55,7 @@ Pads
      - core clock, 115 MHz; 25 MHz in scan shift
    * - rst_n
      - in
-     - synchronous to each clock
+     - asynchronous, synchronized on receipt
      - reset, active low
    * - spi_sclk, spi_cs_n, spi_mosi
      - in
@@ -109,7 +109,7 @@ rst_n resets every domain. Through register CONTROL, software can also hold one 
 
 An abort (CONTROL.abort) is not a reset of the ports. It resets the datapath for a few cycles and clears the hash, and the decoder drops input records up to the next PAGE_START. Both FIFOs keep their contents, so the byte framing of the input and the records already queued for output survive. The output FIFO drains, then the ABORT marker follows and IRQ_STATUS.abort_done is set.
 
-The SoC must stop sending at a record boundary before it resets the core or the input port, and restart with a PAGE_START, because bytes sent during the reset are dropped. After an output-port reset the receiver must also discard what it holds and restart its credit count, since the port starts with no credit. The port takes the level of out_credit when its reset ends as the reference, so only later transitions return credit. Each port leaves reset a few cycles of its own clock after rst_n rises or the CONTROL bit clears (the reset passes a synchronizer), and takes a byte or a credit transition from its first cycle out of reset.
+The SoC must stop sending at a record boundary before it resets the core or the input port, and restart with a PAGE_START, because bytes sent during the reset are dropped. in_clk and out_board_clk must run at their rated frequency while the core or their own port is in reset, and until that port has left reset. After an output-port reset the receiver must also discard what it holds and restart its credit count, since the port starts with no credit. The port takes the level of out_credit when its reset ends as the reference, so only later transitions return credit. Each port leaves reset a few cycles of its own clock after rst_n rises or the CONTROL bit clears (the reset passes a synchronizer), and takes a byte or a credit transition from its first cycle out of reset.
 
 A port accepts nothing while the logic behind it is in reset. The first access after a reset ends is served normally: a byte in the first in_clk cycle in which in_ready is high again, an SPI frame that starts right after rst_n rises, or a credit transition in the tenth out_board_clk cycle after rst_n rises. The output port has no ready signal, and its reset ends at most nine out_board_clk cycles after rst_n rises, because it passes the core's reset synchronizer and its own.
 
