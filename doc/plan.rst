@@ -166,7 +166,7 @@ Output records are 32 bits. Bits [31:30] give the class.
      - fields
    * - SPAN
      - ``00``
-     - row offset [29:28], background [27], stack ID [26:17], x [13:0]; [16:14] zero
+     - row offset [29:28], background [27], stack ID [26:17] (0 in a background span), x [13:0]
    * - DEF
      - ``01``
      - depth d [28:24] (1 to LEVEL_DEPTH), stack ID [9:0]
@@ -175,9 +175,9 @@ Output records are 32 bits. Bits [31:30] give the class.
      - up to three levels, [29:20], [19:10] and [9:0], in stack order from the top; unused slots zero
    * - MARKER
      - ``11``
-     - kind [29:26]: 0 GROUP_END (group [11:0]), 1 BAND_END (band [11:0]), 2 PAGE_END, 3 ABORT
+     - kind [29:26]: 0 GROUP_END (group [11:0]), 1 BAND_END (band [11:0], the band's number in the page from 0), 2 PAGE_END, 3 ABORT
 
-A DEF record is followed by ceil(d/3) DEF_LEVELS records. A span's row is 4g + row offset, where g is the group of the next GROUP_END marker.
+Bits that no field names are zero. A DEF record is followed by ceil(d/3) DEF_LEVELS records. A span's row is 4g + row offset, where g is the group of the next GROUP_END marker.
 
 For each group g the output holds the spans of its four rows, in any interleaving that keeps each row's spans in x order, then GROUP_END(g). After a band's last group comes BAND_END, and after the page's last group BAND_END and then PAGE_END. Each stack that appears in a band is defined by exactly one DEF in that band, before the first span that uses its ID, and IDs are unique within a band. Which ID a stack gets is not specified, since it follows the order in which the lanes reach the hash.
 
@@ -199,7 +199,7 @@ The 1,025th distinct stack of a band stalls its lane and holds the band until so
 
 Two stacks with the same fingerprint would share an ID. With 1,024 stacks a band this happens with a probability of about 6e-11 a band if the fingerprint behaves like a random function. The mixing step is not a cryptographic hash, so the figure is an estimate, and it is a known limit of the design.
 
-A probe that finds another fingerprint goes on to the next slot, which is in the other bank for every odd step. A lookup of a full or nearly full band can visit all 1,024 slots, so the last stacks of a band cost up to 1,024 probes each. Requests to a slot that is being probed or written wait until that probe is done, so two lanes that meet the same new stack get the same ID and exactly one of them gets the new flag. Each lane keeps its four most recent fingerprints and their IDs, which it clears at every band's end. A lane has at most one lookup outstanding, so a lookup's probe chain sets the lane's pace while its cache misses. The dense page has a few hundred stacks a band and needs about one probe a lookup. Near 1,024 stacks a band the average chain grows to about four probes, and the rate falls, which the 1,024-stack run measures.
+A probe that finds another fingerprint goes on to the next slot, which is in the other bank for every odd step. A lookup of a full or nearly full band can visit all 1,024 slots, so the last stacks of a band cost up to 1,024 probes each. Requests to a slot that is being probed or written wait until that probe is done, so two lanes that meet the same new stack get the same ID and exactly one of them gets the new flag. Each lane keeps its four most recently used fingerprints and their IDs (a hit moves to the front), which it clears at every band's end. A lane has at most one lookup outstanding, so a lookup's probe chain sets the lane's pace while its cache misses. The dense page has a few hundred stacks a band and needs about one probe a lookup. Near 1,024 stacks a band the average chain grows to about four probes, and the rate falls, which the 1,024-stack run measures.
 
 The SRAMs keep their contents through a reset and start unknown. Both banks are cleared (every valid bit low, 512 cycles) after every core reset and every abort, and when the band tag wraps from 1,023 to 0. Lookups wait while a clear runs.
 
@@ -211,7 +211,7 @@ A band is B groups. The band tag advances at every band's end, so the stack IDs 
 Levels between pages
 --------------------
 
-The decoder holds PAGE_START until the previous page has left the core: every lane idle, every hash request retired and PAGE_END written by the packer. It then writes the page's LEVEL records into the level table, tells every lane to clear its cache of retired levels, and passes nothing else on until the level writes are acknowledged by the banks. A lane therefore never reads a level while it changes, and never uses an attribute of the previous page.
+The decoder holds PAGE_START until the previous page has left the core: every lane idle, every hash request retired and PAGE_END written by the packer. It then writes the page's LEVEL records into the level table in order, so a later record of a level replaces an earlier one. It tells every lane to clear its cache of retired levels, and passes nothing else on until the level writes are acknowledged by the banks. A lane therefore never reads a level while it changes, and never uses an attribute of the previous page.
 
 Edge stepper and sorting
 ------------------------
