@@ -70,7 +70,7 @@ rst_n is active low. Every clock domain takes it through its own two-flop reset 
 1. Bring up VDD and IOVDD. The design sets no order between them, and the kit's pad library documentation states none.
 2. Hold rst_n, test_mode, scan_en and in_valid low and spi_cs_n high. out_credit may rest at either level.
 3. Start clk, in_clk and out_board_clk, and keep rst_n low for at least 350 ns (40 cycles of clk), as the four-state reset check does. Shorter pulses are not verified. spi_sclk need not run.
-4. Release rst_n. An SPI frame may start at once. in_ready rises a few in_clk cycles later, and the SoC sends its first byte when it sees in_ready high. The output port leaves reset at most nine out_board_clk cycles after rst_n rises and counts credit transitions from the tenth cycle on.
+4. Release rst_n. An SPI frame may start at once. in_ready rises a few in_clk cycles later, and the SoC sends its first byte when it sees in_ready high. The output port leaves reset at most nine out_board_clk cycles after rst_n rises and counts a credit transition after the ninth rising edge of out_board_clk that follows the rise of rst_n.
 5. Software reads ID (0xFE60_0001) and CONFIG, and writes IRQ_ENABLE, which the reset cleared.
 
 After every core reset the stack hash clears its valid bits for 512 clk cycles (4.5 us). Lookups wait for the clear, so the SoC need not. The level table's SRAMs keep their contents through every reset and start unknown at power-up, so every level that a page uses must have been written by a LEVEL record since power-up. out_data is not reset. While out_valid is low it holds its last value (after power-up, any value), except that it can change once, in the first cycle of a reset of the output port or the core.
@@ -80,7 +80,7 @@ Input port
 
 A byte is taken at every rising edge of in_clk at which in_valid is high. Eight bytes make a record, least significant byte first, and the SoC may pause between any two bytes. At one byte a cycle the port carries 12.5 million records a second.
 
-in_ready is a flow-control hint, driven from a register on in_clk. It falls when fewer than three 64-bit words of the eight-word input FIFO are free, and it is low while the input port or the core is in reset. The SoC synchronizes in_ready and may send at most 16 more bytes after it sees it low, which covers its synchronizer and the pad. A record that completes while the FIFO is full is dropped and sets the input-overflow interrupt, and the page must then be aborted.
+in_ready is a flow-control hint, driven from a register on in_clk. It falls when fewer than three 64-bit words of the eight-word input FIFO are free, and it is low while the input port or the core is in reset. The SoC synchronizes in_ready, and the number of bytes that it may still send after in_ready falls is given in the interface specification, Input port. A record that completes while the FIFO is full is dropped and sets the input-overflow interrupt, and the page must then be aborted.
 
 Output port
 -----------
@@ -128,7 +128,7 @@ The functional constraints give these budgets at the pads. Every output drives t
 Software
 --------
 
-An SPI frame is 48 bits, sent MSB first while spi_cs_n is low: a command byte with the read flag in bit 7 and the register address in bits 6 to 0, eight turnaround bits, and 32 data bits. The chip samples spi_mosi on the rising edge of spi_sclk and changes spi_miso on the falling edge. A write takes effect after the 48th bit, and a frame cut short by spi_cs_n writes nothing. In a read, spi_miso carries the register in the data bits and is low otherwise. The register is read on clk during the turnaround bits, so a read returns zero while clk is stopped.
+An SPI frame is 48 bits, sent MSB first while spi_cs_n is low: a command byte with the read flag in bit 7 and the register address in bits 6 to 0, eight turnaround bits, and 32 data bits. The chip samples spi_mosi on the rising edge of spi_sclk and changes spi_miso on the falling edge. A write takes effect after the 48th bit, and a frame cut short by spi_cs_n writes nothing. In a read, spi_miso carries the register in the data bits and is low otherwise. The register is read on clk during the turnaround bits, so a read returns zero while clk is stopped. A write needs clk running. One made while clk is stopped can be lost, or take effect when clk runs again.
 
 Only rst_n resets the registers. The ones that software needs are:
 
@@ -252,7 +252,7 @@ in_clk and out_board_clk must run at their rated frequency while the core or the
 Aborts and known limits
 -----------------------
 
-A page is aborted by writing 1 to CONTROL.abort. The datapath is reset for a few cycles and the hash is cleared, while both FIFOs keep their contents and the input keeps its byte framing. The decoder drops input records up to the next PAGE_START, so the SoC can go on sending and start the next page. The output FIFO drains, then the ABORT marker follows and IRQ_STATUS.abort_done is set. The receiver discards the band that the marker ends.
+A page is aborted by writing 1 to CONTROL.abort. The datapath is reset for a few cycles and the hash is cleared, while both FIFOs keep their contents and the input keeps its byte framing. The decoder drops input records up to the next PAGE_START, so the SoC can go on sending and start the next page. The output FIFO drains, then the ABORT marker follows and IRQ_STATUS.abort_done is set. The receiver discards the band that the marker ends. Software waits for abort_done before it writes another abort, because an abort written earlier can share the previous abort's marker.
 
 These limits of the design are known and are not errors:
 
@@ -260,7 +260,7 @@ These limits of the design are known and are not errors:
 * Two different stacks with one 53-bit fingerprint would share a stack ID. At 1,024 stacks a band this happens with a probability of about 6e-11 a band, which is an estimate because the fingerprint is not a cryptographic hash.
 * A group whose edges are too far out of x order for the sort windows (SORT_WINDOW is 8) runs on the unsorted path. The output stays exact, but the group runs one row at a time with sort passes between the rows, so the rate falls. A falling shallow edge (16 pixels a row or more) is keyed where it is leftmost, and the edge stepper holds up to two of them a pass in its side store, so the test page with shallow edges of 53 to 67 pixels a row takes no slow group. More shallow edges in one pass than the side store holds can still cause it. SNAP_SLOW_GROUPS counts such groups.
 * Near 1,024 stacks a band a lookup takes about four probes, and the rate falls.
-* The sustained rate of two crossings a cycle needs edges of at least 18.4 crossings (rows) on average, because of the input port, and at most 0.217 output records a crossing, because of the output port.
+* The sustained rate is two crossings a cycle on every dense overlapped page with at most one visible span in five crossings, edges of at least 18.4 rows on average, at most 0.217 output records a crossing and no group on the unsorted path. The two port limits are derived in the specification, Data flow. The chip does not yet reach this rate on every such page, and the README's targets table gives the rate measured on such pages.
 
 Scan test
 ---------

@@ -81,12 +81,12 @@ Pads
 Input port
 ----------
 
-A byte is transferred on every rising edge of in_clk at which in_valid is high, while the input port is out of reset. The port takes every such byte. in_ready is a hint: it is low while fewer than three 64-bit words of the input FIFO are free, and the SoC must send at most 16 more bytes after it sees in_ready low. The port assembles eight bytes into a record before it writes the FIFO, so a record that is complete while the FIFO is full is dropped with all eight of its bytes, and sets the input-overflow interrupt. in_ready is driven from a register in the in_clk domain and is low throughout the port's reset and the core's.
+A byte is transferred on every rising edge of in_clk at which in_valid is high, while the input port is out of reset. The port takes every such byte. in_ready is a hint: it is low while fewer than three 64-bit words of the input FIFO are free. The SoC may send at most 19 bytes after the rising edge of in_clk at which in_ready falls, the pad's delay and the SoC's synchronizer included. The port assembles eight bytes into a record before it writes the FIFO, so a record that is complete while the FIFO is full is dropped with all eight of its bytes, and sets the input-overflow interrupt. in_ready is driven from a register in the in_clk domain and is low throughout the port's reset and the core's.
 
 Output port
 -----------
 
-A record goes out as two transfers of 16 bits, the low half first, with out_valid high in both. The port sends a record only while it holds credit for one. It starts with no credit after its reset. Every transition of out_credit, rising or falling, returns eight records of credit, and the transitions must be at least three out_board_clk periods apart. out_valid is low throughout the port's reset and the core's.
+A record goes out as two transfers of 16 bits in consecutive out_board_clk cycles, the low half first, with out_valid high in both. The port sends a record only while it holds credit for one. It starts with no credit after its reset. Every transition of out_credit, rising or falling, returns eight records of credit, and the transitions must be at least three out_board_clk periods apart. out_valid is low throughout the port's reset and the core's.
 
 Resets
 ------
@@ -111,7 +111,7 @@ An abort (CONTROL.abort) is not a reset of the ports. It resets the datapath for
 
 The SoC must stop sending at a record boundary before it resets the core or the input port, and restart with a PAGE_START, because bytes sent during the reset are dropped. in_clk and out_board_clk must run at their rated frequency while the core or their own port is in reset, and until that port has left reset. After an output-port reset the receiver must also discard what it holds and restart its credit count, since the port starts with no credit. The port takes the level of out_credit when its reset ends as the reference, so only later transitions return credit. Each port leaves reset a few cycles of its own clock after rst_n rises or the CONTROL bit clears (the reset passes a synchronizer), and takes a byte or a credit transition from its first cycle out of reset.
 
-A port accepts nothing while the logic behind it is in reset. The first access after a reset ends is served normally: a byte in the first in_clk cycle in which in_ready is high again, an SPI frame that starts right after rst_n rises, or a credit transition in the tenth out_board_clk cycle after rst_n rises. The output port has no ready signal, and its reset ends at most nine out_board_clk cycles after rst_n rises, because it passes the core's reset synchronizer and its own.
+A port accepts nothing while the logic behind it is in reset. The first access after a reset ends is served normally: a byte in the first in_clk cycle in which in_ready is high again, an SPI frame that starts right after rst_n rises, or a credit transition after the ninth rising edge of out_board_clk that follows the rise of rst_n. The output port has no ready signal, and its reset ends at most nine out_board_clk cycles after rst_n rises, because it passes the core's reset synchronizer and its own.
 
 SPI
 ---
@@ -160,7 +160,7 @@ A frame is 48 bits: a command byte, eight turnaround bits and 32 data bits, each
    * - 0x09
      - SNAP_CROSSINGS
      - R
-     - crossings taken in by the four lanes
+     - crossings taken in by the four lanes since rst_n
    * - 0x0A
      - SNAP_CYCLES
      - R
@@ -168,7 +168,7 @@ A frame is 48 bits: a command byte, eight turnaround bits and 32 data bits, each
    * - 0x0B
      - SNAP_SLOW_GROUPS
      - R
-     - groups run on the unsorted path
+     - groups run on the unsorted path since rst_n
    * - 0x0C
      - CONFIG
      - R
@@ -176,9 +176,9 @@ A frame is 48 bits: a command byte, eight turnaround bits and 32 data bits, each
    * - 0x10 to 0x15
      - SNAP_BANK_REQUESTS
      - R
-     - requests served by bank 0 to 5
+     - requests served by bank 0 to 5 since rst_n. A lookup counts once, at the bank of its first probe, and its further probes and its insert write are not counted
 
-The counters wrap at 2^32. An access probe of a bank is measured without contention only while the core is idle. A probe while pages run is served, and its cycle count then includes the waits.
+The counters wrap at 2^32, and a core reset or an abort restarts SNAP_CYCLES alone. An access probe of a bank is measured without contention only while the core is idle. A probe while pages run is served, and its cycle count then includes the waits between its request and response registers, but not its wait for the lane's request port.
 
 Requests that meet
 ------------------
@@ -195,7 +195,7 @@ Requests that meet
    * - hash clear and lookups
      - lookups wait until the clear ends
    * - SPI access during traffic
-     - served; a probe then counts the waits
+     - served, and a probe counts the waits between its request and response registers, not its wait for the lane's request port
    * - two lanes read one level in one cycle
      - merged into one bank access, the word goes to both
    * - lanes on one bank in one cycle, other addresses
