@@ -4,7 +4,7 @@ empty :=
 space := $(empty) $(empty)
 EQ_NETLIST ?= build/synth/feg_chip.v
 EQ_DIR = $(realpath build)/eq
-# The reference's x comes only from reads past the end of the stepper's ten-entry lane FIFOs
+# The reference's x comes only from reads past the end of the stepper's 11-entry lane FIFOs
 # (findings.txt), which the pointers never reach, so an x of the RTL may take any value.
 # The kit's pad views give p2c and pad no function, so a constant on test_mode or scan_en would
 # stop at the pad; the check reads the signal pads as the wires they are instead.
