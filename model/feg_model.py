@@ -577,7 +577,11 @@ class Stream:
 
 
 def parse(records, levels=None):
-    """Split a record stream into pages with their group edge runs."""
+    """Split a record stream into pages with their group edge runs.
+
+    A record out of its place in the page is dropped and counted as a format
+    error, as the decoder does. A PAGE_START inside a page and a PAGE_END
+    before the last group are refused, because the decoder does not drop them."""
     stream = Stream()
     table = dict(levels or {})
     page = None
@@ -598,20 +602,23 @@ def parse(records, levels=None):
                     "levels": table, "groups": []}
             group = None
         elif page is None:
-            raise ModelError("%s record outside a page" % kind)
+            stream.format_errors += 1
         elif kind == "level":
             if page["groups"]:
-                raise ModelError("LEVEL record after the first GROUP")
+                stream.format_errors += 1
+                continue
             level, attributes = fields
             table[level] = attributes
         elif kind == "group":
-            if fields != len(page["groups"]):
-                raise ModelError("GROUP %d out of order" % fields)
+            if fields != len(page["groups"]) or fields == page["height"]:
+                stream.format_errors += 1
+                continue
             group = {"edges": [], "records": 1}
             page["groups"].append(group)
         elif kind == "edge":
             if group is None:
-                raise ModelError("EDGE before the first GROUP")
+                stream.format_errors += 1
+                continue
             if group["edges"] and fields.x0 < group["edges"][-1].x0:
                 raise ModelError("new edges of a group out of x0 order")
             group["edges"].append(fields)

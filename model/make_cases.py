@@ -164,8 +164,10 @@ def active_limit(stream, limit):
                                         % (index, group.number, row.active_loose))
 
 
-def finish(name, records, window=None, extra=(), check=None):
+def finish(name, records, window=None, extra=(), check=None, errors=0):
     stream = fm.run(records)
+    require(stream.format_errors == errors, "%s holds %d records out of place, %d intended"
+            % (name, stream.format_errors, errors))
     if sum(p.width * p.height * 4 for p in stream.results) <= 400000:
         cross_check(stream, records)
     active_limit(stream, fm.LEVEL_DEPTH)

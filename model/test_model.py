@@ -393,6 +393,32 @@ def test_format_error_is_dropped():
     assert stream.format_errors == 2 and len(stream.results) == 1
 
 
+def test_records_out_of_place_are_dropped():
+    levels = {1: OPAQUE}
+    edges = [fm.edge_record(1, 1, 0, 4, 2 * PX, 0), fm.edge_record(1, -1, 0, 4, 6 * PX, 0)]
+    clean = page(8, 2, 1, levels, {0: edges})
+    records = list(clean)
+    records.insert(2, edges[0])
+    records.insert(4, fm.group_record(0))
+    records.insert(5, fm.level_record(1, TRANSLUCENT))
+    records.insert(len(records) - 1, fm.group_record(2))
+    records.append(fm.group_record(0))
+    stream = fm.run(records)
+    assert stream.format_errors == 5
+    assert fm.expected_words(stream.results) == fm.expected_words(fm.run(clean).results)
+
+
+def test_page_order_the_decoder_keeps_is_refused():
+    levels = {1: OPAQUE}
+    for records in (page(8, 2, 1, levels, {})[:-2] + [fm.page_end_record()],
+                    page(8, 2, 1, levels, {})[:3] + page(8, 2, 1, levels, {})):
+        try:
+            fm.run(records)
+        except fm.ModelError:
+            continue
+        raise AssertionError("accepted %r" % records)
+
+
 def test_record_fields_round_trip():
     word = fm.edge_record(1023, -1, 3, 2047, (1 << 22) - 1, -32768)
     kind, edge = fm.decode(word)
