@@ -684,6 +684,22 @@ def make_levelover_next():
     return finish("levelover_next", page.records())
 
 
+COPY = fm.level_word(operation=fm.OP_COPY)
+
+
+# abort_next: page A stalls on the output with page B's PAGE_START in the decoder, then an abort
+
+def make_abort_next():
+    first = Page(2000, 1, 1)
+    first.level(1, COPY)
+    for index in range(90):
+        first.rect(1, 2 + 20 * index, 11 + 20 * index, 0, 4)
+    second = Page(64, 1, 1)
+    second.level(2, translucent(7))
+    second.rect(2, 3, 8, 0, 4)
+    return finish("abort_next", first.records() + second.records())
+
+
 # bands: 1,100 bands of one group, so the band tag wraps
 
 WRAP_BAND = 1024
@@ -1037,6 +1053,7 @@ CASES = {
     "resets": make_resets,
     "probe": make_probe,
     "corner": make_corner,
+    "abort_next": make_abort_next,
 }
 
 

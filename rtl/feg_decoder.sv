@@ -92,7 +92,7 @@ module feg_decoder
       end else if (is_bad) begin
         drop_error = 1'b1;
       end else if (is_page_start) begin
-        start_page = !cmd_valid && writes_settled && core_idle;
+        start_page = !cmd_valid && writes_settled && core_idle && !abort;
       end else if (is_level) begin
         if (level_phase) begin
           write_level = lw_free;
@@ -111,8 +111,11 @@ module feg_decoder
   end
 
   // head register
+  // An abort leaves the head alone, so a PAGE_START held here or taken from the
+  // FIFO in the abort cycle still starts its page. Any other record is dropped
+  // once dropping is set.
   always_ff @(posedge clk) begin
-    if (rst || abort) begin
+    if (rst) begin
       head_valid <= 1'b0;
     end else if (rec_ready) begin
       head_valid <= rec_valid;
@@ -209,7 +212,7 @@ module feg_decoder
       level_cache_clear <= 1'b0;
       format_error <= 1'b0;
     end else begin
-      level_cache_clear <= start_page && !abort;
+      level_cache_clear <= start_page;
       format_error <= drop_error && !abort;
     end
   end

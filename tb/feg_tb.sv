@@ -923,6 +923,38 @@ module feg_tb;
     print_bank_requests("text_");
   endtask
 
+  // index of the expected word after the PAGE_END marker at or after first, of count words
+  task automatic page_words_after(input int first, input int count, output int next);
+    next = first;
+    while (next < count && rx.expected[next] !== 32'hC800_0000) next++;
+    if (next == count) fail($sformatf("no expected PAGE_END from word %0d on", first));
+    next++;
+  endtask
+
+  // Page A stalls behind a receiver that returns no credit while page B's PAGE_START waits in the
+  // decoder for the core. The abort must end A and leave B whole.
+  task automatic test_abort_next();
+    int aborts;
+    load_case("abort_next");
+    page_words_after(0, rx.expected_count, rx.expected_index);
+    rx.defs_total = 0;
+    rx.credit_auto = 0;
+    rx.discard = 1;
+    rx.abort_allowed = 1;
+    aborts = rx.aborts;
+    feed(0, record_count);
+    wait_feed_done();
+    #(20us);
+    $display("%t: abort with page B sent", $realtime);
+    spi_write(RegControl, Abort);
+    rx.credit_auto = 1;
+    wait_output_done();
+    settle_and_check();
+    if (rx.aborts != aborts + 1) fail("abort_next: no ABORT marker ahead of page B");
+    check_irq_status(StatusPageDone | StatusAbortDone, 7'h00, "abort_next");
+    $display("case abort_next matches: page B complete after the ABORT marker");
+  endtask
+
   task automatic test_twopage();
     spi_write(RegIrqEnable, 32'h1 << IrqPageDone);
     load_case("twopage");
@@ -935,6 +967,7 @@ module feg_tb;
     if (irq !== 1'b0) fail("irq stays high after page done was cleared");
     $display("case twopage matches: %0d groups, %0d bands, %0d pages, %0d DEFs", rx.group_ends, rx.band_ends,
              rx.page_ends, rx.defs_total);
+    test_abort_next();
   endtask
 
   task automatic test_corner();

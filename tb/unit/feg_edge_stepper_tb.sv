@@ -1157,6 +1157,112 @@ module feg_edge_stepper_tb;
     $display("decoder: classes, format errors, level writes, core idle and abort checked");
   endtask
 
+  task automatic unit_ack();
+    unit_lw_ack = 1'b1;
+    @(negedge clk);
+    unit_lw_ack = 1'b0;
+  endtask
+
+  task automatic unit_expect_quiet(input int errors_before, input string what);
+    if (unit_commands.size() != 0 || unit_errors != errors_before) begin
+      fail($sformatf("decoder: %s: %0d commands left, %0d format errors", what, unit_commands.size(),
+                     unit_errors - errors_before));
+    end
+  endtask
+
+  // A PAGE_START that has left the input FIFO survives an abort: held for a busy core inside a
+  // page, held in the cycle the core goes idle, and taken from the FIFO in the abort cycle.
+  task automatic decoder_abort_test();
+    logic [63:0] start_record;
+    logic [63:0] next_record;
+    logic [63:0] edge_one;
+    int errors_before;
+    int clears_before;
+
+    start_record = page_start_record(64, 2, 1);
+    next_record = page_start_record(96, 1, 1);
+    edge_one = edge_record(3, 1, 0, 4, 10 * 256, 0);
+    unit_cmd_ready = 1'b1;
+    unit_core_idle = 1'b1;
+    unit_commands.delete();
+    errors_before = unit_errors;
+
+    // a PAGE_START inside a page waits for the core
+    unit_send(start_record);
+    unit_send(group_record(0));
+    unit_core_idle = 1'b0;
+    unit_send(next_record);
+    unit_wait(20);
+    unit_expect_command(CMD_PAGE_START, start_record);
+    unit_expect_command(CMD_GROUP, group_record(0));
+    unit_expect_quiet(errors_before, "PAGE_START inside a page");
+    clears_before = unit_clears;
+    unit_abort = 1'b1;
+    @(negedge clk);
+    unit_abort = 1'b0;
+    unit_wait(4);
+    unit_core_idle = 1'b1;
+    unit_send(group_record(0));
+    unit_send(edge_one);
+    unit_send(page_end_record());
+    unit_wait(4);
+    if (unit_clears != clears_before + 1) begin
+      fail("decoder: the PAGE_START held at the abort did not start its page");
+    end
+    unit_expect_command(CMD_PAGE_START, next_record);
+    unit_expect_command(CMD_GROUP, group_record(0));
+    unit_expect_command(CMD_EDGE, edge_one);
+    unit_expect_command(CMD_PAGE_END, page_end_record());
+    unit_expect_quiet(errors_before, "PAGE_START held at an abort");
+
+    // abort in the cycle the core goes idle
+    unit_core_idle = 1'b0;
+    unit_send(next_record);
+    unit_wait(5);
+    unit_abort = 1'b1;
+    unit_core_idle = 1'b1;
+    @(negedge clk);
+    unit_abort = 1'b0;
+    unit_send(group_record(0));
+    unit_send(page_end_record());
+    unit_wait(4);
+    unit_expect_command(CMD_PAGE_START, next_record);
+    unit_expect_command(CMD_GROUP, group_record(0));
+    unit_expect_command(CMD_PAGE_END, page_end_record());
+    unit_expect_quiet(errors_before, "abort as the core goes idle");
+
+    // the head passes an edge on in the abort cycle and takes the next PAGE_START
+    unit_send(start_record);
+    unit_wait(3);
+    unit_cmd_ready = 1'b0;
+    unit_send(group_record(0));
+    unit_send(edge_one);
+    @(negedge clk);
+    unit_rec_valid = 1'b1;
+    unit_rec_data = next_record;
+    unit_wait(3);
+    unit_abort = 1'b1;
+    unit_cmd_ready = 1'b1;
+    #1;
+    if (!unit_rec_ready) begin
+      fail("decoder: the head did not move in the abort cycle");
+    end
+    @(posedge clk);
+    #1;
+    unit_rec_valid = 1'b0;
+    @(negedge clk);
+    unit_abort = 1'b0;
+    unit_commands.delete();
+    unit_send(group_record(0));
+    unit_send(page_end_record());
+    unit_wait(4);
+    unit_expect_command(CMD_PAGE_START, next_record);
+    unit_expect_command(CMD_GROUP, group_record(0));
+    unit_expect_command(CMD_PAGE_END, page_end_record());
+    unit_expect_quiet(errors_before, "PAGE_START taken in the abort cycle");
+    $display("decoder: PAGE_START kept through aborts");
+  endtask
+
   //--------------------------------------------------------------------------
   // List overflow
 
@@ -1305,6 +1411,7 @@ module feg_edge_stepper_tb;
     @(negedge clk);
 
     decoder_test();
+    decoder_abort_test();
 
     // dense page at full rate, then with lanes that take one crossing in 1.5 cycles
     gap_percent = 0;
