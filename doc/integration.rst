@@ -258,6 +258,7 @@ These limits of the design are known and are not errors:
 * Two different stacks with one 53-bit fingerprint would share a stack ID. At 1,024 stacks a band this happens with a probability of about 6e-11 a band, which is an estimate because the fingerprint is not a cryptographic hash.
 * A group whose edges are too far out of x order for the sort windows (SORT_WINDOW is 8) runs on the unsorted path. The output stays exact, but the group runs one row at a time with sort passes between the rows, so the rate falls. A falling shallow edge (16 pixels a row or more) is keyed where it is leftmost, and the edge stepper holds up to two of them a pass in its side store, so the test page with shallow edges of 53 to 67 pixels a row takes no slow group. More shallow edges in one pass than the side store holds can still cause it. SNAP_SLOW_GROUPS counts such groups.
 * Near 1,024 stacks a band a lookup takes about four probes, and the rate falls.
+* A PAGE_END before the page's last group and a PAGE_START inside a page are not format errors. The PAGE_END ends the page, and the groups left are drawn without new edges. The PAGE_START waits until the page is aborted and then starts its own page.
 * The sustained rate of two crossings a cycle needs edges of at least 18.4 crossings (rows) on average, because of the input port, and at most 0.217 output records a crossing, because of the output port.
 
 Scan test

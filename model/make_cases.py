@@ -684,7 +684,57 @@ def make_levelover_next():
     return finish("levelover_next", page.records())
 
 
+# misplaced: records out of their place, which the decoder drops with a format error
+
 COPY = fm.level_word(operation=fm.OP_COPY)
+
+
+def misplaced_edge_page():
+    page = Page(64, 2, 1)
+    page.level(3, COPY)
+    page.level(4, translucent(5))
+    page.rect(3, 10, 20, 0, 8)
+    records = page.records()
+    require(fm.decode(records[3]) == ("group", 0), "misplaced_edge: GROUP(0) not after the levels")
+    records.insert(3, fm.edge_record(4, 1, 0, 3, px(30), 0))
+    return records
+
+
+def misplaced_group_page(stray, place):
+    page = Page(64, 3, 1)
+    page.level(3, COPY)
+    page.level(4, translucent(60))
+    page.level(5, translucent(120))
+    page.level(6, COPY)
+    page.level(7, translucent(200))
+    page.rect(3, 4, 12, 0, 7)
+    page.rect(4, 20, 30, 0, 4)
+    page.rect(5, 26, 40, 5, 12)
+    page.rect(6, 44, 50, 2, 10)
+    page.rect(7, 8, 56, 9, 12)
+    records = page.records()
+    records.insert(place(records), fm.group_record(stray))
+    return records
+
+
+def after_group_zero(records):
+    return records.index(fm.group_record(0)) + 1
+
+
+def before_page_end(records):
+    return len(records) - 1
+
+
+def make_misplaced_edge():
+    # an EDGE between the LEVEL records and GROUP(0)
+    return finish("misplaced_edge", misplaced_edge_page(), extra=(1,), errors=1)
+
+
+def make_misplaced_group():
+    # GROUP(0) twice, GROUP(5) in place of group 0's edges, GROUP(3) after the last group
+    pages = [misplaced_group_page(0, after_group_zero), misplaced_group_page(5, after_group_zero),
+             misplaced_group_page(3, before_page_end)]
+    return finish("misplaced_group", sum(pages, []), extra=(1, 1, 1), errors=3)
 
 
 # abort_next: page A stalls on the output with page B's PAGE_START in the decoder, then an abort
@@ -1053,6 +1103,8 @@ CASES = {
     "resets": make_resets,
     "probe": make_probe,
     "corner": make_corner,
+    "misplaced_edge": make_misplaced_edge,
+    "misplaced_group": make_misplaced_group,
     "abort_next": make_abort_next,
 }
 

@@ -4,6 +4,8 @@
 // records go to the level table, the page markers and edges go on to the edge
 // stepper. A PAGE_START waits for the core to go idle, and after the level
 // writes of a page nothing is passed on until every write has been acknowledged.
+// We follow the page order (levels, then GROUP 0 to H-1 each with its edges)
+// and drop every record out of its place with a format error.
 module feg_decoder
   import feg_pkg::*;
 (
@@ -46,6 +48,12 @@ module feg_decoder
   logic        level_phase;
   logic [10:0] writes_pending;
 
+  // group order
+  logic [11:0] group_next;
+  logic [11:0] group_final;
+  logic        groups_done;
+  logic        misplaced;
+
   // record classes
   logic [5:0] head_kind;
   logic       is_edge;
@@ -63,6 +71,7 @@ module feg_decoder
     is_group = head_kind == 6'b000011;
     is_page_end = head_kind == 6'b000100;
     is_bad = !(is_edge || is_page_start || is_level || is_group || is_page_end);
+    misplaced = (is_edge && level_phase) || (is_group && (groups_done || head_data[11:0] != group_next));
   end
 
   // head actions
@@ -99,7 +108,7 @@ module feg_decoder
         end else begin
           drop_error = 1'b1;
         end
-      end else if (!in_page) begin
+      end else if (!in_page || misplaced) begin
         drop_error = 1'b1;
       end else begin
         pass_on = cmd_free && writes_settled;
@@ -147,6 +156,17 @@ module feg_decoder
       if (is_page_end) begin
         in_page <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_page) begin
+      group_next <= '0;
+      group_final <= head_data[25:14] - 12'd1;
+      groups_done <= 1'b0;
+    end else if (pass_on && is_group) begin
+      group_next <= group_next + 12'd1;
+      groups_done <= group_next == group_final;
     end
   end
 

@@ -29,6 +29,7 @@ module feg_tb;
   localparam int IrqHashOverflow = 1;
   localparam int IrqFormatError = 4;
   localparam int IrqPageDone = 5;
+  localparam logic [6:0] StatusFormatError = 7'h10;
   localparam logic [6:0] StatusPageDone = 7'h20;
   localparam logic [6:0] StatusAbortDone = 7'h40;
 
@@ -923,12 +924,46 @@ module feg_tb;
     print_bank_requests("text_");
   endtask
 
+  // index of the first record after the PAGE_END at or after first
+  task automatic page_end_after(input int first, output int next);
+    next = first;
+    while (next < record_count && records[next][63:58] != 6'b000100) next++;
+    if (next == record_count) fail($sformatf("no PAGE_END from record %0d on", first));
+    next++;
+  endtask
+
   // index of the expected word after the PAGE_END marker at or after first, of count words
   task automatic page_words_after(input int first, input int count, output int next);
     next = first;
     while (next < count && rx.expected[next] !== 32'hC800_0000) next++;
     if (next == count) fail($sformatf("no expected PAGE_END from word %0d on", first));
     next++;
+  endtask
+
+  // Each page holds records out of place. It must come out as the model draws it without them,
+  // with the format error set after exactly the pages whose meta word (10 on) is not zero.
+  task automatic run_misplaced(input string name);
+    int first;
+    int last;
+    int page;
+    int words;
+    load_case(name);
+    rx.defs_total = 0;
+    words = rx.expected_count;
+    first = 0;
+    page = 0;
+    while (first < record_count) begin
+      page_end_after(first, last);
+      page_words_after(rx.expected_index, words, rx.expected_count);
+      feed(first, last);
+      wait_output_done();
+      settle_and_check();
+      check_irq_status(StatusPageDone | (meta[10 + page] != 0 ? StatusFormatError : 7'h00), 7'h00,
+                       $sformatf("%s page %0d", name, page));
+      $display("case %s page %0d matches", name, page);
+      first = last;
+      page++;
+    end
   endtask
 
   // Page A stalls behind a receiver that returns no credit while page B's PAGE_START waits in the
@@ -1082,6 +1117,10 @@ module feg_tb;
     check_irq_status(StatusPageDone, 7'h00, "page without edges");
     wait_clocks(4);
     if (irq !== 1'b0) fail("irq high after page done was cleared");
+
+    // records out of their place in the page
+    run_misplaced("misplaced_edge");
+    run_misplaced("misplaced_group");
 
     // an abort between pages still ends with an ABORT marker
     abort_page(32'h0, 7'h00);

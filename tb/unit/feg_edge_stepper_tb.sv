@@ -1170,6 +1170,68 @@ module feg_edge_stepper_tb;
     end
   endtask
 
+  // Every record out of its place in the page is dropped with a format error. A PAGE_END before
+  // the last group is passed on, since the stepper then runs the rest of the page without new edges.
+  task automatic decoder_order_test();
+    logic [63:0] start_record;
+    logic [63:0] stray_edge;
+    logic [63:0] edge_two;
+    int errors_before;
+    int writes_before;
+
+    start_record = page_start_record(64, 3, 1);
+    stray_edge = edge_record(4, 1, 0, 3, 30 * 256, 0);
+    edge_two = edge_record(3, 0, 1, 5, 20 * 256, 0);
+    unit_cmd_ready = 1'b1;
+    unit_core_idle = 1'b1;
+    unit_commands.delete();
+    errors_before = unit_errors;
+    writes_before = unit_writes;
+    unit_send(start_record);
+    unit_send(stray_edge);
+    unit_send(level_record(4, 5));
+    unit_wait(4);
+    unit_ack();
+    unit_send(group_record(1));
+    unit_send(group_record(0));
+    unit_send(group_record(0));
+    unit_send(group_record(5));
+    unit_send(edge_two);
+    unit_send(level_record(6, 6));
+    unit_send(group_record(1));
+    unit_send(group_record(2));
+    unit_send(group_record(3));
+    unit_send(group_record(2));
+    unit_send(edge_two);
+    unit_send(page_end_record());
+    unit_wait(4);
+    if (unit_errors - errors_before != 7) begin
+      fail($sformatf("decoder: %0d format errors for 7 records out of place", unit_errors - errors_before));
+    end
+    if (unit_writes - writes_before != 1 || unit_levels[$] != {10'd4, 32'd5}) begin
+      fail("decoder: the level record after a stray EDGE was not written");
+    end
+    unit_expect_command(CMD_PAGE_START, start_record);
+    unit_expect_command(CMD_GROUP, group_record(0));
+    unit_expect_command(CMD_EDGE, edge_two);
+    unit_expect_command(CMD_GROUP, group_record(1));
+    unit_expect_command(CMD_GROUP, group_record(2));
+    unit_expect_command(CMD_EDGE, edge_two);
+    unit_expect_command(CMD_PAGE_END, page_end_record());
+    unit_expect_quiet(errors_before + 7, "page order");
+
+    // PAGE_END after group 0 of 3
+    unit_send(start_record);
+    unit_send(group_record(0));
+    unit_send(page_end_record());
+    unit_wait(4);
+    unit_expect_command(CMD_PAGE_START, start_record);
+    unit_expect_command(CMD_GROUP, group_record(0));
+    unit_expect_command(CMD_PAGE_END, page_end_record());
+    unit_expect_quiet(errors_before + 7, "early PAGE_END");
+    $display("decoder: records out of place dropped with a format error");
+  endtask
+
   // A PAGE_START that has left the input FIFO survives an abort: held for a busy core inside a
   // page, held in the cycle the core goes idle, and taken from the FIFO in the abort cycle.
   task automatic decoder_abort_test();
@@ -1411,6 +1473,7 @@ module feg_edge_stepper_tb;
     @(negedge clk);
 
     decoder_test();
+    decoder_order_test();
     decoder_abort_test();
 
     // dense page at full rate, then with lanes that take one crossing in 1.5 cycles
