@@ -4,6 +4,8 @@
 // records go to the level table, the page markers and edges go on to the edge
 // stepper. A PAGE_START waits for the core to go idle, and after the level
 // writes of a page nothing is passed on until every write has been acknowledged.
+// We follow the page order (levels, then GROUP 0 to H-1 each with its edges)
+// and drop every record out of its place with a format error.
 module feg_decoder
   import feg_pkg::*;
 (
@@ -46,6 +48,12 @@ module feg_decoder
   logic        level_phase;
   logic [10:0] writes_pending;
 
+  // group order
+  logic [11:0] group_next;
+  logic [11:0] group_final;
+  logic        groups_done;
+  logic        misplaced;
+
   // record classes
   logic [5:0] head_kind;
   logic       is_edge;
@@ -63,6 +71,7 @@ module feg_decoder
     is_group = head_kind == 6'b000011;
     is_page_end = head_kind == 6'b000100;
     is_bad = !(is_edge || is_page_start || is_level || is_group || is_page_end);
+    misplaced = (is_edge && level_phase) || (is_group && (groups_done || head_data[11:0] != group_next));
   end
 
   // head actions
@@ -92,14 +101,14 @@ module feg_decoder
       end else if (is_bad) begin
         drop_error = 1'b1;
       end else if (is_page_start) begin
-        start_page = !cmd_valid && writes_settled && core_idle;
+        start_page = !cmd_valid && writes_settled && core_idle && !abort;
       end else if (is_level) begin
         if (level_phase) begin
           write_level = lw_free;
         end else begin
           drop_error = 1'b1;
         end
-      end else if (!in_page) begin
+      end else if (!in_page || misplaced) begin
         drop_error = 1'b1;
       end else begin
         pass_on = cmd_free && writes_settled;
@@ -111,8 +120,11 @@ module feg_decoder
   end
 
   // head register
+  // An abort leaves the head alone, so a PAGE_START held here or taken from the
+  // FIFO in the abort cycle still starts its page. Any other record is dropped
+  // once dropping is set.
   always_ff @(posedge clk) begin
-    if (rst || abort) begin
+    if (rst) begin
       head_valid <= 1'b0;
     end else if (rec_ready) begin
       head_valid <= rec_valid;
@@ -144,6 +156,17 @@ module feg_decoder
       if (is_page_end) begin
         in_page <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_page) begin
+      group_next <= '0;
+      group_final <= head_data[25:14] - 12'd1;
+      groups_done <= 1'b0;
+    end else if (pass_on && is_group) begin
+      group_next <= group_next + 12'd1;
+      groups_done <= group_next == group_final;
     end
   end
 
@@ -209,7 +232,7 @@ module feg_decoder
       level_cache_clear <= 1'b0;
       format_error <= 1'b0;
     end else begin
-      level_cache_clear <= start_page && !abort;
+      level_cache_clear <= start_page;
       format_error <= drop_error && !abort;
     end
   end
