@@ -253,6 +253,7 @@ module feg_lane
   logic [DEPTH-1:0] eval_opaque;
   logic eval_fire;
   logic [DEPTH-1:0] open_stack;
+  logic open_stale;
 
   // stacks waiting for the walk: {end, band_last, page_last, x, keep}
   logic [2:0] job_count;
@@ -555,7 +556,9 @@ module feg_lane
   logic any_before;
   logic [DEPTH-1:0] alloc_pin;
   logic [DEPTH-1:0] free_slot;
+  logic [DEPTH-1:0] spare;
   logic [DEPTH-1:0] retirable;
+  logic open_release;
   logic [DEPTH-1:0] apply_slot;
   logic [DEPTH-1:0] link_to_new;
   logic [DEPTH-1:0] new_link_found;
@@ -579,6 +582,7 @@ module feg_lane
   logic do_move;
   logic do_mark;
   logic do_end;
+  logic slot_stall;
   logic overflow_now;
 
   always_comb begin
@@ -626,11 +630,12 @@ module feg_lane
     free_slot = ~slot_valid & ~alloc_pin;
     alloc_pick = lowest_one(free_slot);
 
+    // A level that only the open span still holds waits for a stall, so that its next
+    // crossing can find its slot again and the open span is not repeated.
     for (int j = 0; j < DEPTH; j++) begin
-      retirable[j] = slot_valid[j] && !slot_inside[j] && !slot_pending[j]
-                     && !(head_cross && head_hit && head_slot[j])
-                     && !(eval_valid && eval_visible[j])
-                     && !open_stack[j];
+      spare[j] = slot_valid[j] && !slot_inside[j] && !slot_pending[j]
+                 && !(head_cross && head_hit && head_slot[j]);
+      retirable[j] = spare[j] && !(eval_valid && eval_visible[j]) && (!open_stack[j] || open_release);
     end
   end
 
@@ -682,7 +687,8 @@ module feg_lane
     apply_slot = head_hit ? head_slot : alloc_pick;
   end
 
-  assign overflow_now = same_x && !slot_ok && !eval_valid && !job_in_valid && !walk_busy && !job_valid && retirable == '0;
+  assign slot_stall = same_x && !slot_ok && !eval_valid && !job_in_valid && !walk_busy && !job_valid;
+  assign overflow_now = slot_stall && spare == '0;
 
   // table update arithmetic
   always_comb begin
@@ -811,6 +817,16 @@ module feg_lane
     end
   end
 
+  // Stalled for a slot with nothing in flight, the sweep takes one slot from the open span.
+  // The pulse is a cycle late and a cycle long, which keeps it off the retirement path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_release <= 1'b0;
+    end else begin
+      open_release <= slot_stall && retirable == '0 && spare != '0 && !open_release;
+    end
+  end
+
   // retired-level cache
   always_ff @(posedge clk) begin
     if (rst || level_cache_clear) begin
@@ -880,7 +896,7 @@ module feg_lane
       end
     end
     keep = eval_visible & ~covered_by_opaque;
-    job_needed = eval_end || (keep != open_stack && eval_x < page_width);
+    job_needed = eval_end || open_stale || (keep != open_stack && eval_x < page_width);
     job_in_free = job_count != 3'(JOB_QUEUE) || walk_load;
     eval_fire = eval_valid && (!job_needed || job_in_free);
   end
@@ -902,13 +918,19 @@ module feg_lane
     end
   end
 
+  // A slot taken from the open span may come back with another level in the same place of
+  // the mask, so the next stack always starts a span.
   always_ff @(posedge clk) begin
     if (rst) begin
       open_stack <= '0;
+      open_stale <= 1'b0;
       job_count <= '0;
     end else begin
       if (eval_fire) begin
         open_stack <= eval_end ? '0 : keep;
+        open_stale <= 1'b0;
+      end else if (open_release) begin
+        open_stale <= 1'b1;
       end
       if (walk_load) begin
         for (int k = 0; k < JOB_QUEUE - 1; k++) begin
