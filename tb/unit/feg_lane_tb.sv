@@ -814,8 +814,7 @@ module feg_lane_tb;
   endtask
 
   // Most levels a row holds in the table at one x. A level is counted from its first crossing
-  // while its winding is not zero, and up to one pixel past its touch end, since its slot is only
-  // freed after the stack at the touch end has been judged.
+  // while its winding is not zero, and up to one pixel past its touch end.
   function automatic int peak_levels(item_t row [$], int width);
     int peak;
     int count;
@@ -971,6 +970,103 @@ module feg_lane_tb;
     queue_row(row, width, 1'b0, 1'b0);
     row.delete();
     queue_row(row, width, 1'b1, 1'b1);
+  endtask
+
+  // LEVEL_DEPTH - 1 levels over x 10 + i to 200, below the levels that swap
+  function automatic void cover_row(ref item_t row [$]);
+    row.delete();
+    for (int i = 0; i < LEVEL_DEPTH - 1; i++) begin
+      row.push_back(crossing(10 + i, 10 + i, 300 + i, 1'b1));
+      row.push_back(crossing(200, 200, 300 + i, 1'b0));
+    end
+  endfunction
+
+  task automatic swap_levels();
+    for (int i = 0; i < LEVEL_DEPTH - 1; i++) begin
+      level_word[300 + i] = make_word((i % 4 == 0) ? 1 : 0, 40 + 10 * i, 1'b0, 1'b0, 0);
+    end
+    level_word[330] = make_word(0, 9, 1'b0, 1'b0, 0);
+    level_word[331] = make_word(0, 3, 1'b0, 1'b0, 0);
+    level_word[332] = make_word(0, 9, 1'b1, 1'b0, 0);
+    level_word[333] = make_word(0, 70, 1'b0, 1'b0, 0);
+  endtask
+
+  // full rows in which level 330 or 332 leaves the table a pixel before 331 enters it
+  task automatic swap_rows();
+    item_t row [$];
+    page_width = 14'd300;
+    swap_levels();
+
+    // 330 closes at 100, or over 100 to 103
+    for (int reach = 100; reach <= 103; reach += 3) begin
+      cover_row(row);
+      row.push_back(crossing(50, 50, 330, 1'b1));
+      row.push_back(crossing(100, reach, 330, 1'b0));
+      row.push_back(crossing(reach + 1, reach + 1, 331, 1'b1));
+      row.push_back(crossing(reach + 11, reach + 11, 331, 1'b0));
+      order_row(row, 0);
+      queue_row(row, 300, 1'b0, 1'b0);
+    end
+
+    // even-odd 332 opened at 100 and closed at 100 + gap by a second rising crossing
+    for (int gap = 0; gap < 3; gap++) begin
+      cover_row(row);
+      row.push_back(crossing(100, 100, 332, 1'b1));
+      row.push_back(crossing(100 + gap, 100 + gap, 332, 1'b1));
+      row.push_back(crossing(101 + gap, 101 + gap, 331, 1'b1));
+      row.push_back(crossing(111 + gap, 111 + gap, 331, 1'b0));
+      order_row(row, 0);
+      queue_row(row, 300, 1'b0, 1'b0);
+    end
+
+    // two swaps in a row: 333 enters the pixel after 331 leaves
+    cover_row(row);
+    row.push_back(crossing(50, 50, 330, 1'b1));
+    row.push_back(crossing(100, 100, 330, 1'b0));
+    row.push_back(crossing(101, 101, 331, 1'b1));
+    row.push_back(crossing(111, 111, 331, 1'b0));
+    row.push_back(crossing(112, 112, 333, 1'b1));
+    row.push_back(crossing(150, 150, 333, 1'b0));
+    order_row(row, 0);
+    queue_row(row, 300, 1'b1, 1'b1);
+  endtask
+
+  // Rows at the table's limit: levels that cover the whole row, and relays of short objects in
+  // which each object enters on the pixel after the one before it has left. An even-odd object
+  // may close with a second crossing of its opening direction.
+  function automatic void relay_row(ref item_t row [$], input int width);
+    int chains;
+    int x;
+    int level;
+    int right;
+    int reach;
+    row.delete();
+    chains = rand_range(1, 5);
+    for (int n = 0; n < LEVEL_DEPTH - chains; n++) begin
+      add_edge(row, rand_range(0, 15), rand_range(0, 3), level_pool[n], 1'b1, width);
+      add_edge(row, rand_range(width - 20, width - 5), rand_range(-3, 3), level_pool[n], 1'b0, width);
+    end
+    for (int c = 0; c < chains; c++) begin
+      x = rand_range(16, 40);
+      while (x < width - 30) begin
+        level = level_pool[LEVEL_DEPTH + 4 * c + rand_range(0, 3)];
+        right = x + rand_range(0, 12);
+        reach = right + rand_range(0, 3);
+        row.push_back(crossing(x, x + rand_range(0, right - x), level, 1'b1));
+        row.push_back(crossing(right, reach, level, level_word[level][0] && rand_range(0, 1) == 1));
+        x = reach + ((rand_range(0, 4) == 0) ? 2 : 1);
+      end
+    end
+  endfunction
+
+  task automatic relay_rows(int rows, int width, int spread, int band_rows);
+    item_t row [$];
+    page_width = 14'(width);
+    for (int r = 0; r < rows; r++) begin
+      relay_row(row, width);
+      order_row(row, spread);
+      queue_row(row, width, (r % band_rows == band_rows - 1) || r == rows - 1, r == rows - 1);
+    end
   endtask
 
   task automatic probe_check(int bank, int address, int hold, string what);
@@ -1190,6 +1286,48 @@ module feg_lane_tb;
     page_start();
     random_rows(20, 80, 8, 8, 5);
     wait_drained(100000, "random rows after the abort");
+
+    // full rows where one level leaves the table a pixel before the next enters
+    overflow_pulses = 0;
+    page_start();
+    swap_rows();
+    wait_drained(20000, "full rows with a level swap");
+    if (overflow_pulses != 0) begin
+      fail($sformatf("level overflow pulsed %0d times on full rows", overflow_pulses));
+    end
+
+    // random rows at the table's limit, the relays above the levels that cover the row
+    random_levels(LEVEL_DEPTH + 24, 3);
+    level_pool.sort();
+    page_start();
+    relay_rows(80, 200, 6, 4);
+    wait_drained(400000, "random rows at the table's limit");
+    if (overflow_pulses != 0) begin
+      fail($sformatf("level overflow pulsed %0d times on rows within the table", overflow_pulses));
+    end
+    $display("full rows and rows at the table's limit done, %0d spans", spans_seen);
+
+    // the next level entering on the last pixel of the leaving one needs one slot more
+    check_spans = 1'b0;
+    page_start();
+    page_width = 14'd300;
+    swap_levels();
+    cover_row(row);
+    row.push_back(crossing(50, 50, 330, 1'b1));
+    row.push_back(crossing(100, 100, 330, 1'b0));
+    row.push_back(crossing(100, 100, 331, 1'b1));
+    row.push_back(crossing(110, 110, 331, 1'b0));
+    order_row(row, 0);
+    queue_row(row, 300, 1'b1, 1'b1);
+    for (int waited = 0; waited < 5000 && overflow_pulses == 0; waited++) begin
+      @(posedge clk);
+    end
+    repeat (50) @(posedge clk);
+    if (overflow_pulses != 1) begin
+      fail($sformatf("level overflow pulsed %0d times on the last pixel of a swap", overflow_pulses));
+    end
+    reset_lane();
+    check_spans = 1'b1;
 
     // reaching here means the lane took the out-of-order row without its assertion
     if (violation_sent) begin
