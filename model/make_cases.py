@@ -159,9 +159,9 @@ def active_limit(stream, limit):
             if stop is not None and group.number >= stop:
                 break
             for row in group.rows:
-                if row.active_loose > limit:
+                if row.active_max > limit:
                     raise fm.ModelError("page %d group %d holds %d active levels"
-                                        % (index, group.number, row.active_loose))
+                                        % (index, group.number, row.active_max))
 
 
 def finish(name, records, window=None, extra=(), check=None):
@@ -682,6 +682,86 @@ def make_levelover_next():
     return finish("levelover_next", page.records())
 
 
+# levelswap: rows of exactly LEVEL_DEPTH levels where level X leaves the table a pixel before
+# level Y enters it
+
+SWAP_X = 60
+SWAP_Y = 61
+SWAP_EVEN_ODD = 62
+
+
+def swap_levels(page, rows):
+    for index in range(fm.LEVEL_DEPTH - 1):
+        level = 10 + index
+        if index % 4 == 0:
+            page.level(level, fm.level_word(operation=fm.OP_COPY))
+        else:
+            page.level(level, translucent(40 + 10 * index))
+        page.rect(level, 10 + index, 200, 0, rows)
+    page.level(SWAP_X, translucent(9))
+    page.level(SWAP_Y, translucent(3))
+    page.level(SWAP_EVEN_ODD, translucent(9, rule=1))
+
+
+def swap_page():
+    page = Page(300, 1, 1)
+    swap_levels(page, 4)
+    page.rect(SWAP_X, 50, 100, 0, 4)
+    page.rect(SWAP_Y, 101, 111, 0, 4)
+    return page
+
+
+def swap_variants():
+    page = Page(300, 2, 1)
+    swap_levels(page, 8)
+
+    # an even-odd X that two rising crossings open and close again
+    for row, gap in enumerate((0, 1, 2)):
+        page.edge(SWAP_EVEN_ODD, 1, row, 1, px(100), 0)
+        page.edge(SWAP_EVEN_ODD, 1, row, 1, px(100 + gap), 0)
+        page.rect(SWAP_Y, 101 + gap, 111 + gap, row, row + 1)
+
+    # X closed by an edge over pixels 100 to 103, rising in row 3 and falling in row 4
+    for row, x0, slope in ((3, px(100), px(4)), (4, px(104), -px(4))):
+        page.edge(SWAP_X, 1, row, 1, px(50), 0)
+        page.edge(SWAP_X, -1, row, 1, x0, slope)
+        page.rect(SWAP_Y, 104, 114, row, row + 1)
+
+    # X closed half way through pixel 100
+    page.rect(SWAP_X, 50, 100.5, 5, 6)
+    page.rect(SWAP_Y, 101, 111, 5, 6)
+
+    # X closed by a slanted side over rows 6 and 7, Y parallel to it
+    page.polygon(SWAP_X, [(px(50), 6), (px(100), 6), (px(106), 8), (px(50), 8)])
+    page.parallelogram(SWAP_Y, 103, 113, 6, 8, 3)
+    return page
+
+
+def swap_full(stream, figures):
+    for result in stream.results:
+        require(result.level_stop is None, "levelswap overflows at %r" % (result.level_stop,))
+        full = max(row.active_max for group in result.groups for row in group.rows)
+        require(full == fm.LEVEL_DEPTH, "levelswap holds %d levels" % full)
+
+
+def make_levelswap():
+    records = swap_page().records() + swap_variants().records()
+    return finish("levelswap", records, check=swap_full)
+
+
+def make_levelswap_over():
+    # Group 0 is the levelswap page, and in group 1 Y starts on X's last pixel
+    page = Page(300, 2, 1)
+    swap_levels(page, 8)
+    page.rect(SWAP_X, 50, 100, 0, 8)
+    page.rect(SWAP_Y, 101, 111, 0, 4)
+    page.rect(SWAP_Y, 100, 110, 4, 8)
+    stream = fm.run(page.records())
+    stop = stream.results[0].level_stop
+    require(stop == (1, 4, 100), "levelswap_over stops at %r" % (stop,))
+    return finish("levelswap_over", page.records(), extra=(stop[1], stop[2]))
+
+
 # bands: 1,100 bands of one group, so the band tag wraps
 
 WRAP_BAND = 1024
@@ -1031,6 +1111,8 @@ CASES = {
     "stacks1025": make_stacks1025,
     "levelover": make_levelover,
     "levelover_next": make_levelover_next,
+    "levelswap": make_levelswap,
+    "levelswap_over": make_levelswap_over,
     "bands": make_bands,
     "resets": make_resets,
     "probe": make_probe,

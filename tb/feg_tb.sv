@@ -903,6 +903,9 @@ module feg_tb;
   task automatic test_levelover();
     run_overflow("levelover", IrqLevelOverflow);
     run_case("levelover_next");
+    run_case("levelswap");
+    run_overflow("levelswap_over", IrqLevelOverflow);
+    run_case("levelswap");
   endtask
 
   task automatic test_comb();
