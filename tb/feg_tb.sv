@@ -905,7 +905,6 @@ module feg_tb;
     run_case("levelover_next");
     run_case("levelswap");
     run_overflow("levelswap_over", IrqLevelOverflow);
-    run_case("levelswap");
   endtask
 
   task automatic test_comb();
