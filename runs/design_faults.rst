@@ -1,0 +1,77 @@
+Design faults found at 980e70d
+==============================
+
+A top-level check of the chip against its documents found seven faults in the RTL of release 1.3 (commit ``980e70d``). Six are mended here, each with a test in the project's testbench that fails on the old RTL and passes on the new. The seventh, the sustained rate on dense overlapped pages, has a run record of its own (``overlap_rate.rst``).
+
+Faults and fixes
+----------------
+
+A row that holds exactly LEVEL_DEPTH levels stalled with a false level overflow when one level left the table a pixel before another entered it. The lane kept every level of the still-open span's stack in the table, so the new level's crossing found no free slot before the pixel was judged. The lane now gives up a slot that only the open span holds when the sweep stalls for one, and the next judgement then always starts a new span, since the reused slot can put another level in the same place of the mask.
+
+An abort dropped the next page when its PAGE_START waited in the decoder's head register for the previous page to leave the core. The decoder now keeps a PAGE_START through an abort, and a page starts only after the abort cycle, so a PAGE_START that has left the input FIFO survives an abort as one in the FIFO does.
+
+The decoder kept no state of the page order, so an EDGE between the LEVEL records and the first GROUP was drawn, and a GROUP with the wrong number was taken as the next group. It now keeps the next group number and the page's last group, and drops every EDGE before the first GROUP and every GROUP out of order or after the last group, with the format-error bit. A PAGE_END before the last group and a PAGE_START inside a page stay as they were, because dropping them would hold the page (integration notes, Aborts and known limits). The reference model drops the same records.
+
+With clk stopped, every second SPI read returned the value of the last read made before the stop, because the read path only compared the acknowledge with the request toggle. The SPI port now registers at the command byte whether the handshake is in step, and sends the held register only if clk has acknowledged this frame's request. Writes had the same flaw: a second write with clk stopped turned the toggle back, and a restart near its end gave two write pulses. A write now waits until clk has taken the previous one.
+
+The reset synchronizer's comment is corrected.
+
+Tests
+-----
+
+Run: the affected bench runs and unit benches of commit ``4ccfc03`` (all fixes except the rate), in the simulator, once with the RTL of ``4ccfc03`` and once with one file of ``980e70d`` put back at a time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - test
+     - old file put back
+     - result with the old file
+     - result with the fix
+   * - false level overflow
+     - ``+test=levelover``, cases ``levelswap`` and ``levelswap_over``
+     - ``rtl/feg_lane.sv``
+     - ``BENCH FAIL: no output for 200 us``
+     - ``BENCH PASS``
+   * - false level overflow
+     - lane unit bench, full rows with a level swap
+     - ``rtl/feg_lane.sv``
+     - ``BENCH FAIL 4 errors``
+     - ``BENCH PASS``
+   * - page lost by an abort
+     - ``+test=twopage``, case ``abort_next``
+     - ``rtl/feg_decoder.sv``
+     - ``BENCH FAIL: no output for 200 us``
+     - ``BENCH PASS``
+   * - EDGE before the first GROUP
+     - ``+test=spi``, case ``misplaced_edge``
+     - ``rtl/feg_decoder.sv``
+     - ``group 0 differs: expected 0040000a span row 0 bg 0 depth 1 x 10, received 0040001e ... x 30``
+     - ``BENCH PASS``
+   * - GROUP out of order
+     - stepper unit bench, decoder page order
+     - ``rtl/feg_decoder.sv``
+     - ``BENCH FAIL decoder: 2 format errors for 7 records out of place (cycle 150)``
+     - ``BENCH PASS``
+   * - SPI reads with clk stopped
+     - ``+test=spi``, reads with clk stopped
+     - ``rtl/feg_spi.sv``
+     - ``BENCH FAIL: CONFIG with clk stopped: register 0c reads 0000080c, expected 00000000``
+     - ``BENCH PASS``
+   * - SPI reads with clk stopped
+     - SPI unit bench
+     - ``rtl/feg_spi.sv``
+     - ``BENCH FAIL CONFIG with clk stopped at 406170.0 ns``
+     - ``BENCH PASS``
+
+In the spi run the case ``misplaced_edge`` comes before ``misplaced_group``, so the old decoder fails there first. The top-level check of ``misplaced_group`` (a second GROUP(0), a GROUP(5), a GROUP(3) after the last group) was seen to fail on the old decoder only in separate runs with the earlier pages left out, which are not kept. The SPI write case was seen to fail on the old write path in the SPI unit bench (``one abort write gave more than one pulse``).
+
+``make test`` on ``4ccfc03`` passed: 32 model tests, 20 unit and bench runs. The sign-off command's lock, design and bench checks passed, with the twelve Verilator runs at 39.97 s together (35.4 s at ``980e70d``).
+
+Not checked here
+----------------
+
+* That a reused slot never repeats a span without an overflow rests on reasoning and on the lane unit bench's random rows at the table's limit (every span checked against a pixel reference), not on a proof.
+* A GROUP that is dropped leaves the EDGE records after it, which then join the group before it. The format-error bit is set for the GROUP.
+* The decoder's branch in the edge stepper for an EDGE that arrives while a GROUP is awaited can no longer be reached. It is left in place.
