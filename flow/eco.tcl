@@ -139,16 +139,31 @@ puts [format "eco: clk arrivals end at %.3f ns, %d clock inputs delayed" $latest
 # Repairs after the tree move some registers apart, so a few gate copies drive more than the tree
 # stage allowed. A gate whose edge is over the limit at the slow corner on extracted wires is split
 # again, its copies driven from the same clock net.
+# A copy that clocks one register far away cannot be split, so it moves next to that register and
+# its clock input takes the long wire, which a leaf buffer drives.
 set split_nets {}
 set split_copies 0
+set moved_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $clock_gate_cell && \
       [get_property [get_pins [$inst getName]/GCLK] slew_max] > $gate_slew_limit} {
     lappend split_nets [[$inst findITerm GCLK] getNet]
-    incr split_copies [split_clock_gate $inst split 0 1]
+    set added [split_clock_gate $inst split 0 1]
+    incr split_copies $added
+    set sinks {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$added == 0 && [llength $sinks] == 1} {
+      place_at_centre $inst $sinks
+      lappend moved_gates [$inst getName]
+    }
   }
 }
-puts "eco: [llength $split_nets] clock gates over the slew limit, $split_copies copies added"
+puts "eco: [llength $split_nets] clock gates over the slew limit, $split_copies copies added,\
+  [llength $moved_gates] moved to their one register"
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_args
@@ -160,7 +175,8 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]
+      || $name in $moved_gates} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
