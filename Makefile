@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 RTL_FILES := $(shell cat rtl/files.f)
 TB_FILES := $(shell cat tb/feg_tb.f 2>/dev/null)
-BENCH_RUNS := workload probe resets stacks comb levelover unsorted twopage spi offsets bands text shallow
+BENCH_RUNS := workload probe resets stacks comb levelover unsorted twopage spi offsets bands text shallow overlap
 UNITS := feg_lane feg_edge_stepper feg_hash feg_xbar feg_packer feg_ports feg_spi
 
 include flow/outline.mk

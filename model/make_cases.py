@@ -394,6 +394,118 @@ def make_shallow():
     return finish("shallow", page.records(), window=(3, page.height - 2), check=check_page_load)
 
 
+# overlap: ten layers of shapes, one level deep each, under an opaque top layer
+
+OVERLAP_SEED = 24
+OVERLAP_GROUPS = 24
+TOP_SHAPES = {"wide": (400, 900, 30, 70), "narrow": (100, 300, 40, 90)}
+
+
+def overlap_page(seed, height, top="wide"):
+    """Layers 0 to 8 hold shapes 80 to 260 px wide in blocks of 40 to 80 rows, each shape starting
+    and ending up to a third of its block inside it, so that new edges come evenly. Layer 9 holds
+    opaque shapes over whole blocks, which cover most of the row. A page of fewer groups is the top
+    of the taller page of the same seed."""
+    rng = random.Random(seed)
+    width, band = 4000, 8
+    rows = 4 * height
+    page = Page(width, height, band)
+    for layer in range(9):
+        for index in range(100):
+            if layer == 0 or rng.random() < 0.4:
+                word = fm.level_word(operation=rng.choice([fm.OP_COPY, fm.OP_OVER]))
+            else:
+                word = translucent(rng.randint(1, 254))
+            page.level(100 * layer + index, word)
+    for level in range(1000, 1024):
+        page.level(level, fm.level_word(operation=rng.choice([fm.OP_COPY, fm.OP_OVER])))
+
+    # each layer draws from its own generator, so a shorter page is the top of a taller one
+    for layer in range(10):
+        rng = random.Random(1000 * seed + layer)
+        if layer < 9:
+            narrow, wide, gap_low, gap_high = 80, 260, 20, 60
+        else:
+            narrow, wide, gap_low, gap_high = TOP_SHAPES[top]
+        row = 0
+        while row < rows:
+            end = min(row + rng.randint(40, 80), rows)
+            inset = (end - row) // 3
+            x = rng.uniform(0, gap_high)
+            while True:
+                size = rng.uniform(narrow, wide)
+                if x + size > width - 4:
+                    break
+                if layer < 9:
+                    level = 100 * layer + rng.randrange(100)
+                    first = row + rng.randint(0, inset)
+                    last = end - rng.randint(0, inset)
+                else:
+                    level = 1000 + rng.randrange(24)
+                    first, last = row, end
+                # slopes within 0.04 px a row
+                page.edge(level, 1, first, last - first, px(x), rng.randint(-10, 10))
+                page.edge(level, -1, first, last - first, px(x + size), rng.randint(-10, 10))
+                x += size + rng.uniform(gap_low, gap_high)
+            row = end
+    return page
+
+
+def output_marks(result, low, high):
+    """First and last group of the window whose output runs from the low to the high share."""
+    total = fm.output_records(result)
+    done = 0
+    first = last = None
+    for group in result.groups:
+        done += fm.output_records(result, group.number, group.number)
+        if first is None and done >= low * total:
+            first = group.number
+        if last is None and done >= high * total:
+            last = group.number
+    return first, last, total
+
+
+def check_overlap(stream, figures):
+    result = stream.results[0]
+    require(figures["unsorted"] == 0, "overlap has %d unsorted groups" % figures["unsorted"])
+    require(result.stop_group() is None, "overlap overflows")
+    held = max(row.active_loose for group in result.groups for row in group.rows)
+    require(held <= 11, "overlap holds %d levels" % held)
+
+
+def outside_terms(figures):
+    """What takes a page outside the sustained target's terms and the ports' limits."""
+    faults = []
+    if figures["in_ratio"] > 54:
+        faults.append("%.3f input records a crossing" % (figures["in_ratio"] / 1000))
+    if figures["out_ratio"] > 217:
+        faults.append("%.3f output records a crossing" % (figures["out_ratio"] / 1000))
+    if figures["span_ratio"] > 200:
+        faults.append("%.3f spans a crossing" % (figures["span_ratio"] / 1000))
+    return faults
+
+
+def make_overlap(name="overlap", seed=OVERLAP_SEED, height=OVERLAP_GROUPS, top="wide"):
+    page = overlap_page(seed, height, top)
+    records = page.records()
+    result = fm.run(records).results[0]
+    first, last, total = output_marks(result, 0.2, 0.8)
+    stream, figures = finish(name, records, window=(first, last), extra=(0, 0, 0, 0, 0, total),
+                             check=check_overlap)
+    faults = outside_terms(figures)
+    if faults and name == "overlap":
+        raise fm.ModelError("overlap is outside the target's terms: " + ", ".join(faults))
+    result = stream.results[0]
+    bands = [len(result.band_stacks[band]) for band in range(result.bands())]
+    if faults:
+        print("%s: outside the target's terms: %s" % (name, ", ".join(faults)))
+    print("%s: seed %d, %d groups, top %s: %.1f edges a row, %.3f spans and %.3f output records a crossing "
+          "in the window, %d to %d stacks a band" % (
+              name, seed, height, top, figures["crossings"] / (4 * height), figures["span_ratio"] / 1000,
+              figures["out_ratio"] / 1000, min(bands), max(bands)))
+    return stream, figures
+
+
 # offsets: directed coverage cases, one region each
 
 def make_offsets():
@@ -1188,6 +1300,7 @@ CASES = {
     "misplaced_edge": make_misplaced_edge,
     "misplaced_group": make_misplaced_group,
     "abort_next": make_abort_next,
+    "overlap": make_overlap,
 }
 
 
@@ -1195,6 +1308,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to make (default: all)")
     parser.add_argument("--out", default=CASES_DIR, help="folder for the case files (default: tests/cases)")
+    parser.add_argument("--seed", type=int, help="overlap pages: seeds to make, as overlap_SEED")
+    parser.add_argument("--seeds", type=int, default=1, help="overlap pages: how many seeds from --seed")
+    parser.add_argument("--groups", type=int, default=OVERLAP_GROUPS, help="overlap pages: height in groups")
+    parser.add_argument("--top", choices=sorted(TOP_SHAPES), default="wide", help="overlap pages: top layer shapes")
     arguments = parser.parse_args()
     names = arguments.names or list(CASES)
     unknown = [name for name in names if name not in CASES]
@@ -1205,8 +1322,14 @@ def main():
     os.makedirs(output_dir, exist_ok=True)
     print("%-16s %8s %8s %8s %6s %6s %6s %6s %6s" % ("case", "records", "words", "crossing",
                                                      "window", "unsort", "stacks", "out/k", "in/k"))
-    for name in names:
-        stream, figures = CASES[name]()
+    jobs = [(name, CASES[name]) for name in names]
+    if arguments.seed is not None:
+        # study pages of the overlap family, outside the committed cases
+        jobs = [("overlap_%d" % seed, lambda seed=seed: make_overlap("overlap_%d" % seed, seed, arguments.groups,
+                                                                     arguments.top))
+                for seed in range(arguments.seed, arguments.seed + arguments.seeds)]
+    for name, make in jobs:
+        stream, figures = make()
         print("%-16s %8d %8d %8d %6d %6d %6d %6d %6d" % (
             name, figures["records"], figures["words"], figures["crossings"], figures["window"],
             figures["unsorted"], figures["largest_band"], figures["out_ratio"], figures["in_ratio"]))

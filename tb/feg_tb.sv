@@ -562,6 +562,61 @@ module feg_tb;
       fail($sformatf("%s: %0.3f crossings a cycle in the window, under 2.0", name, ratio(window_crossings, window_cycles)));
   endtask
 
+  // A page measured between the snapshots at 20% and 80% of its output records, which meta word 15
+  // gives. It must run at two crossings a cycle at least.
+  task automatic measure_output(input string name, input string prefix);
+    logic [31:0] crossings_start;
+    logic [31:0] slow_start;
+    logic [31:0] window_crossings;
+    logic [31:0] window_cycles;
+    logic [31:0] crossings_first;
+    logic [31:0] cycles_first;
+    longint records_start;
+    longint first_mark;
+    longint last_mark;
+    load_case(name);
+    if (meta[15] === Sentinel || meta[15] == 0) fail($sformatf("%s: no output record count in meta word 15", name));
+    first_mark = longint'(meta[15]) / 5;
+    last_mark = longint'(meta[15]) * 4 / 5;
+    snapshot(1, 0);
+    crossings_start = snap_crossings;
+    slow_start = snap_slow_groups;
+    records_start = rx.records_received;
+    feed(0, record_count);
+    watch_output = 1;
+    rx.last_transfer = $time;
+
+    while (rx.records_received - records_start < first_mark) @(negedge clk);
+    snapshot(0, 0);
+    crossings_first = snap_crossings;
+    cycles_first = snap_cycles;
+    while (rx.records_received - records_start < last_mark) @(negedge clk);
+    snapshot(0, 0);
+    window_crossings = snap_crossings - crossings_first;
+    window_cycles = snap_cycles - cycles_first;
+    $display("window of records %0d to %0d: %0d crossings in %0d cycles",
+             first_mark, last_mark, window_crossings, window_cycles);
+    $display("FIGURE %scrossings_per_cycle %0.3f", prefix, ratio(window_crossings, window_cycles));
+
+    wait_output_done();
+    snapshot(1, 0);
+    settle_and_check();
+    check_irq_status(StatusPageDone, 7'h00, name);
+    if (rx.records_received - records_start != longint'(meta[15]))
+      fail($sformatf("%s: %0d output records, the model gives %0d", name, rx.records_received - records_start, meta[15]));
+    if (snap_crossings - crossings_start != meta[2][31:0])
+      fail($sformatf("%s: the lanes took in %0d crossings, the page has %0d", name, snap_crossings - crossings_start, meta[2]));
+    if (window_crossings < 10000) fail($sformatf("the window held only %0d crossings", window_crossings));
+    if (snap_slow_groups - slow_start != meta[3][31:0])
+      fail($sformatf("%s: %0d slow groups, %0d predicted", name, snap_slow_groups - slow_start, meta[3]));
+    if (ratio(window_crossings, window_cycles) < 2.0)
+      fail($sformatf("%s: %0.3f crossings a cycle in the window, under 2.0", name, ratio(window_crossings, window_cycles)));
+  endtask
+
+  task automatic test_overlap();
+    measure_output("overlap", "overlap_");
+  endtask
+
   // The sign-off bench runs the workload alone, so the page with shallow edges follows the dense one.
   task automatic test_workload();
     measure_page("dense", "");
@@ -1186,6 +1241,7 @@ module feg_tb;
     case (test_name)
       "workload": test_workload();
       "shallow": test_shallow();
+      "overlap": test_overlap();
       "probe": test_probe();
       "resets": test_resets();
       "stacks": test_stacks();
