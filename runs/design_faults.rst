@@ -69,9 +69,51 @@ In the spi run the case ``misplaced_edge`` comes before ``misplaced_group``, so 
 
 ``make test`` on ``4ccfc03`` passed: 32 model tests, 20 unit and bench runs. The sign-off command's lock, design and bench checks passed, with the twelve Verilator runs at 39.97 s together (35.4 s at ``980e70d``).
 
+Layout
+------
+
+The fixes and the 32-record output FIFO (``runs/overlap_rate.rst``) are laid out as a new run of the whole flow, from synthesis, for both outlines: ``make synth``, ``make place`` and ``make -f tools/backend.mk finish BACKEND_ECO=1`` (``OUTLINE=compact`` for the compact outline) on commit ``eef510c`` with the ECO change of ``0860227``, four and eight threads pinned as the flow sets them. Synthesis gives 90,285 cells (89,097 at ``980e70d``) and 22,301 registers.
+
+A first layout of the fixes without the FIFO (``4ccfc03``) left one clock gate copy 193 um from its one register, and the sign-off clocks check failed on that register's clock pin (177 ps at typical, limit 150). The ECO now moves such a copy next to its register (``0860227``). On that build the clocks check then passed 16 of 16, with 133.65 ps at worst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - standard outline
+     - compact outline
+   * - setup, func slow, after the ECO (flow's timer, extracted)
+     - +0.171 ns
+     - +0.075 ns
+   * - hold, fast, after the ECO
+     - +0.127 ns
+     - +0.101 ns
+   * - router DRC after the ECO
+     - 0
+     - 0
+   * - clk register arrival spread, slow, after the ECO
+     - 0.293 ns
+     - 0.406 ns
+   * - clock gates over the slew limit in the ECO (copies added, moved)
+     - 3 (3, 0)
+     - 23 (22, 1)
+   * - sign-off slack, clocks and electrical checks (``--only``)
+     - 36 of 36, 16 of 16, 19 of 19; setup +0.169 ns, hold +0.127 ns
+     - not run
+   * - fill bound (``fill-timing``), func slow setup with fill
+     - +0.008 ns (0.163 ns taken by the fill), TNS 0 in all 12 scenes
+     - not run
+   * - metal fill
+     - written; Metal2 global 38.93%, lowest window 33.21%
+     - refused: Metal2 global 37.77%, under the fill's own target of 38% (the kit's bar is 35%), so no GDS was written
+
+The sign-off command's function checks on ``eef510c`` (``--only lock,design,bench,mutants,coverage``) passed: lines 99.18%, branches 98.17%, mutants 26 of 30 and 17 of 20 caught (survivors 0, 12, 15 and 18 over all modules and 97, 100 and 111 in control logic). Six of them are the known survivors of ``runs/mutants.rst``. Mutant 111, new in this draw, drops the datapath reset from a level bank's ``access_valid``, and no test for it has been written yet, and the twelve bench runs at 35.5 s together.
+
 Not checked here
 ----------------
 
 * That a reused slot never repeats a span without an overflow rests on reasoning and on the lane unit bench's random rows at the table's limit (every span checked against a pixel reference), not on a proof.
 * A GROUP that is dropped leaves the EDGE records after it, which then join the group before it. The format-error bit is set for the GROUP.
+* The compact outline has no GDS of this netlist: the fill keeps its release 1.3 settings, and with them the compact layout's Metal2 comes 0.23 points under the fill's global target. Its sign-off, and the whole ``make signoff`` of either outline on a fresh clone, are still to run.
+* The compact outline's clk arrivals spread over 0.406 ns at the slow corner after the ECO, wider than the 0.30 ns that release 1.2 aimed at. No sign-off limit reads the spread, and its clocks check has not run on this layout.
 * The decoder's branch in the edge stepper for an EDGE that arrives while a GROUP is awaited can no longer be reached. It is left in place.

@@ -476,3 +476,33 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0 (sign-off drc with extra rules)
      - \-
      - ``tapeout.rst``
+   * - fixes of release 1.3's faults without the FIFO, standard outline (sign-off clocks check failed on one register's clock pin, 177 ps)
+     - ``4ccfc03``
+     - GDS
+     - +0.028
+     - 0
+     - +0.126
+     - \-
+     - 0
+     - 89,153
+     - ``design_faults.rst``
+   * - fixes and 32-record output FIFO, ECO moves a far gate copy, standard outline
+     - ``eef510c``, flow of ``0860227``
+     - GDS
+     - +0.171
+     - 0
+     - +0.127
+     - \-
+     - 0
+     - 90,285
+     - ``design_faults.rst``
+   * - the same, compact outline (the fill refused Metal2 at 37.77%)
+     - ``eef510c``, flow of ``0860227``
+     - ECO
+     - +0.075
+     - 0
+     - +0.101
+     - \-
+     - 0
+     - 90,285
+     - ``design_faults.rst``
