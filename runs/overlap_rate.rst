@@ -3,6 +3,8 @@ Sustained rate on overlapped pages
 
 Runs: top-level testbench in the simulator, seed 1, ``+test=overlap`` on pages of the overlapped-layer family that ``python3 model/make_cases.py --seed N --groups 90`` writes into a scratch folder (``--top narrow`` for the second kind), each page measured between the snapshots at 20% and 80% of its output records. The RTL was that of ``980e70d``, then scratch copies with one change each, then the commits below. Counters were read from a monitor bound into the lanes and the output port for these runs only, and synthesis was ``make synth`` (cells as it prints them).
 
+The attempts were made on a side branch that is not kept. Its commit ``69a4a29`` is ``eef510c`` of the main line, ``c8b44fa`` is held by ``runs/patches/two_lookups.patch``, and ``a7c3560`` is that change with the lane's level retirement fix (``992c09e``).
+
 Cause
 -----
 
@@ -43,7 +45,7 @@ A cache fed with the other lanes' answers was also tried. It served 13% to 21% o
      - 2.012
      - 1.990
 
-Only the 32-record output FIFO is taken into the design (commit ``eef510c`` on the main line, 90,285 cells with the other fixes of the same issue). The two lookups a lane stay on the branch ``rate`` (``c8b44fa``, with the plan's text in ``bbd6ea2``) and are not in the chip. They change the hash protocol that the model check proved (plan, Insert and ordering rules, and the model check's models keep one lookup a lane), and they do not bring the family to 2.0 either, so we keep the proved protocol until its models cover two lookups a lane. The deeper job queue was dropped for its cells.
+Only the 32-record output FIFO is taken into the design (commit ``eef510c`` on the main line, 90,285 cells with the other fixes of the same issue). The two lookups a lane are kept as ``runs/patches/two_lookups.patch`` (the RTL and unit benches of that attempt, which ``git apply`` puts on the main line) and are not in the chip. They change the hash protocol that the model check proved (plan, Insert and ordering rules, and the model check's models keep one lookup a lane), and they do not bring the family to 2.0 either, so we keep the proved protocol until its models cover two lookups a lane. The deeper job queue was dropped for its cells.
 
 The family
 ----------
