@@ -109,6 +109,49 @@ A first layout of the fixes without the FIFO (``4ccfc03``) left one clock gate c
 
 The sign-off command's function checks on ``eef510c`` (``--only lock,design,bench,mutants,coverage``) passed: lines 99.18%, branches 98.17%, mutants 26 of 30 and 17 of 20 caught (survivors 0, 12, 15 and 18 over all modules and 97, 100 and 111 in control logic). Six of them are the known survivors of ``runs/mutants.rst``. Mutant 111, new in this draw, drops the datapath reset from a level bank's ``access_valid``, and no test for it has been written yet, and the twelve bench runs at 35.5 s together.
 
+Sign-off of the standard outline's layout
+-----------------------------------------
+
+Run: ``signoff run signoff/feg_chip.toml --out build/signoff/feg_chip -j 4`` on the standard outline built above (not a fresh clone, and not ``make signoff``, so the project's own checks of that target and the extra-rule DRC did not run), 77 minutes::
+
+   N/A rebuilt no [[rebuilt]] view
+   N/A frozen the configuration freezes
+   PASS lock 3 of 3
+   PASS design 14 of 14
+   PASS size 2 of 2
+   PASS structure 6 of 6
+   PASS antenna 1 of 1
+   PASS placement 3 of 3
+   PASS equiv 6 of 6
+   PASS crossings 9 of 9
+   PASS parasitics 3 of 3
+   PASS bench 18 of 18
+   PASS electrical 19 of 19
+   PASS corners 12 of 12
+   PASS slack 36 of 36
+   PASS constrained 19 of 19
+   PASS sdc 23 of 23
+   PASS clocks 16 of 16
+   PASS exceptions 3 of 3
+   PASS power 6 of 6
+   PASS grid 11 of 11
+   PASS drc 3 of 3
+   PASS coverage 3 of 3
+   PASS ir 2 of 2
+   PASS lvs 24 of 24
+   PASS rtl 6 of 6
+   PASS macros 15 of 15
+   OPEN routing 5 of 6
+   PASS gatesim 24 of 24
+   PASS mutants 2 of 2
+   N/A levels no macro is
+   FAIL goals 3 of 4
+   N/A faults no [[fault]] is
+   FAIL record 35 of 39
+   SIGNOFF FAIL feg_chip (not signed off): 27 passed; failed: goals, record; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+Setup +0.169 ns, hold +0.127 ns, LVS 24 of 24, DRC with main and density rules 0 markers, gate-level runs 24 of 24. The goals check fails on power: 116.59 mW against the project's own goal of 116.4 mW (release 1.1's tenth below release 1.0), 4.5 mW over release 1.2's 112.11 mW, with 558 more registers (the 32-record FIFO holds 512 of them) and the workload running 0.8% faster. The record check fails where figures moved from ``runs/signoff.csv`` (cell area 2.344e6 against 2.289e6 um2, timed endpoints 99,613 against 97,558, excepted endpoints 1,798 against 1,686, and power), as expected for a new netlist before a ``--record`` run.
+
 Not checked here
 ----------------
 
