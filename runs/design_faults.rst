@@ -114,8 +114,8 @@ Sign-off of the standard outline's layout
 
 Run: ``signoff run signoff/feg_chip.toml --out build/signoff/feg_chip -j 4`` on the standard outline built above (not a fresh clone, and not ``make signoff``, so the project's own checks of that target and the extra-rule DRC did not run), 77 minutes::
 
-   N/A rebuilt no [[rebuilt]] view
-   N/A frozen the configuration freezes
+   N/A rebuilt no [[rebuilt]] view is listed
+   N/A frozen the configuration freezes nothing
    PASS lock 3 of 3
    PASS design 14 of 14
    PASS size 2 of 2
@@ -144,9 +144,9 @@ Run: ``signoff run signoff/feg_chip.toml --out build/signoff/feg_chip -j 4`` on 
    OPEN routing 5 of 6
    PASS gatesim 24 of 24
    PASS mutants 2 of 2
-   N/A levels no macro is
+   N/A levels no macro is a hardened block with a gds and no netlist
    FAIL goals 3 of 4
-   N/A faults no [[fault]] is
+   N/A faults no [[fault]] is listed for this run
    FAIL record 35 of 39
    SIGNOFF FAIL feg_chip (not signed off): 27 passed; failed: goals, record; open: routing; not applicable: frozen, rebuilt, levels, faults
 
