@@ -1,5 +1,5 @@
 // Output port: 32-bit records from the core sent as two 16-bit transfers.
-// Records cross to out_board_clk through a 32-record dual-clock FIFO (ADDR_BITS 5).
+// Records cross to out_board_clk through a sixteen-record dual-clock FIFO (ADDR_BITS 4).
 // Each transition of the asynchronous out_credit pin returns eight records
 // of credit, and a record is started only while at least one is held.
 module feg_out_port (
@@ -33,7 +33,7 @@ module feg_out_port (
   logic [15:0] high_half;
 
   // core to board clock
-  feg_async_fifo #(.WIDTH(32), .ADDR_BITS(5)) u_fifo (
+  feg_async_fifo #(.WIDTH(32), .ADDR_BITS(4)) u_fifo (
     .wr_clk   (clk),
     .wr_rst   (rst),
     .wr_en    (or_valid),
