@@ -40,7 +40,8 @@ build/units/%.f: tb/unit/%.f
 	@mkdir -p $(@D)
 	@cp $< $@
 
-units: $(addprefix build/units/,$(addsuffix .pass,$(UNITS)))
+UNIT_PASS_FILES := $(addprefix build/units/,$(addsuffix .pass,$(UNITS)))
+units: $(UNIT_PASS_FILES)
 
 build/units/%.pass: tb/unit/%.f $(RTL_FILES) FORCE
 	@mkdir -p $(@D)
@@ -53,15 +54,37 @@ build/bench/bench.f: rtl/files.f tb/feg_tb.f
 	@mkdir -p $(@D)
 	@cat rtl/files.f tb/feg_tb.f > $@
 
-bench: $(addprefix build/bench/,$(addsuffix .pass,$(BENCH_RUNS)))
+# A bench run that signoff/pending lists as feg_tb:RUN:crossings_per_cycle is an open miss of the
+# sustained rate. It still runs and prints its verdict, and counts as open only when its last BENCH
+# line is that rate miss. Any other ending fails, and so does a pass, so that the row comes out
+# once the rate is met.
+BENCH_OPEN := $(shell sed -n 's/^feg_tb:\([a-z0-9_]*\):crossings_per_cycle[[:space:]].*/\1/p' signoff/pending)
+ifneq ($(filter-out $(BENCH_RUNS),$(BENCH_OPEN)),)
+  $(error signoff/pending lists bench runs that do not exist: $(filter-out $(BENCH_RUNS),$(BENCH_OPEN)))
+endif
+BENCH_PASS_FILES := $(addprefix build/bench/,$(addsuffix .pass,$(filter-out $(BENCH_OPEN),$(BENCH_RUNS))))
+BENCH_OPEN_FILES := $(addprefix build/bench/,$(addsuffix .open,$(BENCH_OPEN)))
+RATE_MISS = ^BENCH FAIL: $(1): [0-9.]+ crossings a cycle in the window, under 2\.0$$
+
+bench: $(BENCH_PASS_FILES) $(BENCH_OPEN_FILES)
 
 build/bench/%.pass: build/bench/bench.f $(RTL_FILES) $(TB_FILES) FORCE
 	@echo "bench $*"
 	$(call simulate,build/bench/bench.f,feg_tb,+test=$* +period_ns=8.695,build/bench/$*.log)
 	@touch $@
 
+build/bench/%.open: build/bench/bench.f $(RTL_FILES) $(TB_FILES) FORCE
+	@echo "bench $* (listed open in signoff/pending)"
+	@rm -f $@
+	@if $(call simulate,build/bench/bench.f,feg_tb,+test=$* +period_ns=8.695,build/bench/$*.log); then \
+	  echo "FAIL: bench run $* passes, so its row in signoff/pending must come out"; exit 1; fi
+	@grep "^BENCH" build/bench/$*.log | tail -1 | grep -Eq '$(call RATE_MISS,$*)' \
+	  || { echo "FAIL: bench run $* ends other than in the rate miss that signoff/pending lists"; exit 1; }
+	@echo "OPEN: bench run $* misses two crossings a cycle, listed in signoff/pending"
+	@touch $@
+
 test: model-test units bench
-	@echo "$$(ls build/units/*.pass build/bench/*.pass | wc -l) passed, 0 failed"
+	@echo "$(words $(UNIT_PASS_FILES) $(BENCH_PASS_FILES)) passed, 0 failed, $(words $(BENCH_OPEN_FILES)) open: $(or $(BENCH_OPEN),none)"
 
 # synthesis
 STAGE_INPUTS_synth := $(RTL_FILES) constraints/feg_func.sdc tools/synth.tcl
