@@ -344,4 +344,4 @@ Release 1.2 adds a compact outline of the same netlist, 3,450 x 2,500 um, with t
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``c740b1c``. At that commit the top-level testbench passes all twelve runs, the sign-off coverage check passes (90% of lines and branches) and the mutant check passes (86.7% and 80% of the draws). From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and the coverage check runs in continuous integration. Clock gating is a synthesis setting and left the RTL unchanged. Since the freeze, these changes had such a reason: the side store of the edge stepper (section Edge stepper and sorting), for the failing test of the dense page with shallow edges, which ran at 1.006 crossings a cycle, and the fixes of six faults found at release 1.3 by a top-level check against the documents, each with a test that failed before it (a false level overflow in the lane, a page lost by an abort and records out of their place in the decoder, SPI reads and writes with clk stopped, and a 32-record output FIFO for the sustained rate on overlapped pages). These fixes are laid out as a new run of the whole flow, not as an ECO.
+The RTL is frozen at commit ``c740b1c``. At that commit the top-level testbench passes all twelve runs, the sign-off coverage check passes (90% of lines and branches) and the mutant check passes (86.7% and 80% of the draws). From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and the coverage check runs in continuous integration. Clock gating is a synthesis setting and left the RTL unchanged. Since the freeze, these changes had such a reason: the side store of the edge stepper (section Edge stepper and sorting), for the failing test of the dense page with shallow edges, which ran at 1.006 crossings a cycle, and the fixes of six faults found at release 1.3 by a top-level check against the documents, each with a test that failed before it (a false level overflow in the lane, a page lost by an abort and records out of their place in the decoder, SPI reads and writes with clk stopped). These fixes are laid out as a new run of the whole flow, not as an ECO.

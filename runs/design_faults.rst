@@ -69,8 +69,8 @@ In the spi run the case ``misplaced_edge`` comes before ``misplaced_group``, so 
 
 ``make test`` on ``4ccfc03`` passed: 32 model tests, 20 unit and bench runs. The sign-off command's lock, design and bench checks passed, with the twelve Verilator runs at 39.97 s together (35.4 s at ``980e70d``).
 
-Layout
-------
+Layout with the 32-record FIFO
+------------------------------
 
 The fixes and the 32-record output FIFO (``runs/overlap_rate.rst``) are laid out as a new run of the whole flow, from synthesis, for both outlines: ``make synth``, ``make place`` and ``make -f tools/backend.mk finish BACKEND_ECO=1`` (``OUTLINE=compact`` for the compact outline) on commit ``eef510c`` with the ECO change of ``0860227``, four and eight threads pinned as the flow sets them. Synthesis gives 90,285 cells (89,097 at ``980e70d``) and 22,301 registers.
 
@@ -109,8 +109,8 @@ A first layout of the fixes without the FIFO (``4ccfc03``) left one clock gate c
 
 The sign-off command's function checks on ``eef510c`` (``--only lock,design,bench,mutants,coverage``) passed: lines 99.18%, branches 98.17%, mutants 26 of 30 and 17 of 20 caught (survivors 0, 12, 15 and 18 over all modules and 97, 100 and 111 in control logic). Six of them are the known survivors of ``runs/mutants.rst``. Mutant 111, new in this draw, drops the datapath reset from a level bank's ``access_valid``, and no test for it has been written yet, and the twelve bench runs at 35.5 s together.
 
-Sign-off of the standard outline's layout
------------------------------------------
+Sign-off of the standard outline's layout with the FIFO
+-------------------------------------------------------
 
 Run: ``signoff run signoff/feg_chip.toml --out build/signoff/feg_chip -j 4`` on the standard outline built above (not a fresh clone, and not ``make signoff``, so the project's own checks of that target and the extra-rule DRC did not run), 77 minutes::
 
@@ -151,6 +151,41 @@ Run: ``signoff run signoff/feg_chip.toml --out build/signoff/feg_chip -j 4`` on 
    SIGNOFF FAIL feg_chip (not signed off): 27 passed; failed: goals, record; open: routing; not applicable: frozen, rebuilt, levels, faults
 
 Setup +0.169 ns, hold +0.127 ns, LVS 24 of 24, DRC with main and density rules 0 markers, gate-level runs 24 of 24. The goals check fails on power: 116.59 mW against the project's own goal of 116.4 mW (release 1.1's tenth below release 1.0), 4.5 mW over release 1.2's 112.11 mW, with 558 more registers (the 32-record FIFO holds 512 of them) and the workload running 0.8% faster. The record check fails where figures moved from ``runs/signoff.csv`` (cell area 2.344e6 against 2.289e6 um2, timed endpoints 99,613 against 97,558, excepted endpoints 1,798 against 1,686, and power), as expected for a new netlist before a ``--record`` run.
+
+Layout without the FIFO
+-----------------------
+
+The FIFO is taken out again at ``e11a62b`` (``runs/overlap_rate.rst``), and the chip is laid out once more by the whole flow for both outlines, as above: ``make synth``, ``make place`` and ``make -f tools/backend.mk finish BACKEND_ECO=1`` on ``e11a62b`` (flow of ``0860227``, unchanged since), the compact outline beside the standard one on other cores (``BACKEND_CPUS=7-14``), eight threads pinned. Synthesis gives 89,153 cells and 21,779 registers, as on ``4ccfc03``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - standard outline
+     - compact outline
+   * - setup, func slow, after the ECO (flow's timer, extracted)
+     - +0.028 ns, at ``out_data[0]``; +0.53 ns at worst from register to register
+     - +0.118 ns
+   * - hold, fast, after the ECO
+     - +0.126 ns
+     - +0.101 ns
+   * - router DRC after the ECO
+     - 0
+     - 0
+   * - clk register arrival spread, slow, after the ECO
+     - 0.321 ns
+     - 0.276 ns
+   * - clock gates over the slew limit in the ECO (copies added, moved)
+     - 5 (4, 1)
+     - 14 (14, 0)
+   * - fill bound (``fill-timing``), func slow setup with fill
+     - +0.021 ns (0.007 ns taken by the fill), TNS 0 in all 12 scenes
+     - +0.117 ns (0.002 ns taken by the fill), TNS 0 in all 12 scenes
+   * - metal fill
+     - written; Metal2 global 38.93%, lowest window 32.43%
+     - written; Metal2 global 38.02%, lowest window 31.13%
+
+The function checks of ``.ci/run`` on a fresh clone of ``7ab2aa0`` (the RTL and testbench of ``e11a62b``) drew the same mutants as on ``eef510c`` and left the same seven alive (``runs/mutants.rst``, Function checks of the fixes of release 1.3's faults).
 
 Not checked here
 ----------------

@@ -107,3 +107,12 @@ Run: the mutant check of the whole sign-off run of the clean build of ``1b4452f`
      - Equivalent for every legal reset. The bank's input register ``in_valid`` is cleared by the same reset, so in the copy ``access_valid`` is low from the second reset cycle on, and ``rsp_valid`` is held low throughout the reset. Only a datapath reset of exactly one cycle would let a stale response out. An abort holds the datapath in reset for five cycles, CONTROL.core_reset holds it for at least one SPI frame, and rst_n must stay low for at least 40 cycles of clk (integration notes, Power-up and reset).
 
 No new test was written for 112, since no legal input tells the copy from the RTL. This was found by reading the RTL, and no copy was simulated.
+
+Function checks of the fixes of release 1.3's faults
+----------------------------------------------------
+
+Run: ``signoff run signoff/feg_chip.toml --only lock,design,bench,mutants,coverage`` on ``eef510c`` (``runs/design_faults.rst``). It caught 26 of 30 and 17 of 20. The survivors were 0, 12, 15, 18, 97 and 100, the faults of the second run above, and 111, which is the fault of 112 in the release run (level bank 0's ``access_valid`` without its datapath reset) with another number in this draw.
+
+For 111 a scratch copy of the bench and of level bank 0 (not kept) was simulated, with a probe of lane 1 in bank 0 and an rst_n pulse moved across the probe's read, then the page of the resets run. With rst_n low for one clk edge while a bank 0 read was in flight the copy stopped (``BENCH FAIL: no output for 200 us``: the stale answer left lane 1 waiting for a read that never comes), and the RTL ran the page again to the end. With rst_n low for two or three edges the copy passed. The datapath reset is as long as rst_n is low (rtl/feg_core.sv and rtl/feg_reset_sync.sv pass the length on), an abort holds it for five cycles, and CONTROL.core_reset holds it from one SPI write to the next. The integration notes (Power-up and reset) ask for rst_n low for at least 350 ns, 40 cycles of clk, so no legal input tells the copy from the RTL, and no test was written.
+
+Two weaknesses showed in these runs. The 350 ns is given in the power-up steps only, and neither the interface specification nor the integration notes say that it holds for a reset during operation. And the RTL itself stopped on the eighth one-edge rst_n pulse in one scratch run in mid-page (the stepper not idle, the input FIFO full), so a one-cycle reset is outside what the chip handles, not only outside what it promises. The bench's own rst_n pulse in the resets run is 250 ns, under the 350 ns.

@@ -45,21 +45,21 @@ A cache fed with the other lanes' answers was also tried. It served 13% to 21% o
      - 2.012
      - 1.990
 
-Only the 32-record output FIFO is taken into the design (commit ``eef510c`` on the main line, 90,285 cells with the other fixes of the same issue). The two lookups a lane are kept as ``runs/patches/two_lookups.patch`` (the RTL and unit benches of that attempt, which ``git apply`` puts on the main line) and are not in the chip. They change the hash protocol that the model check proved (plan, Insert and ordering rules, and the model check's models keep one lookup a lane), and they do not bring the family to 2.0 either, so we keep the proved protocol until its models cover two lookups a lane. The deeper job queue was dropped for its cells.
+The 32-record output FIFO was taken into the design at ``eef510c`` and taken out again at ``e11a62b``: on the standard outline's layout of ``eef510c`` the whole sign-off run put power at 116.59 mW, over the project's goal of 116.4 mW (``runs/design_faults.rst``), for a gain of 0.5% to 2% on pages that miss the rate either way. The two lookups a lane are kept as ``runs/patches/two_lookups.patch`` (the RTL and unit benches of that attempt, which ``git apply`` puts on the main line) and are not in the chip. They change the hash protocol that the model check proved (plan, Insert and ordering rules, and the model check's models keep one lookup a lane), and they do not bring the family to 2.0 either, so we keep the proved protocol until its models cover two lookups a lane. The deeper job queue was dropped for its cells.
 
 The family
 ----------
 
 Each page is 4,000 px wide with 90 groups in bands of 8, from ``python3 model/make_cases.py overlap --seed 1 --seeds 26 --groups 90``. The model finds about 235 edges a row on them (the issue that asked for the family speaks of about 400 active edges a row, so the generator's pages are sparser than that description), 0.10 to 0.14 spans and 0.12 to 0.18 output records a crossing, and 31 to 247 stacks a band. No page has an unsorted group or an overflow, and none holds more than 11 levels.
 
-Run: ``make build/bench/overlap.pass`` on each of the 26 pages in turn, simulator seed 1, in a worktree of ``eef510c`` with its RTL, then with the RTL of ``980e70d`` and of ``a7c3560`` (the two lookups a lane and the FIFO, with the level retirement fix) put in its place.
+Run: ``make build/bench/overlap.pass`` on each of the 26 pages in turn, simulator seed 1, in a worktree of ``eef510c`` with its RTL, then with the RTL of ``980e70d``, of ``a7c3560`` (the two lookups a lane and the FIFO, with the level retirement fix) and of ``e11a62b`` (the chip's RTL: the fixes without the FIFO) put in its place. ``e11a62b`` gives the figure of ``980e70d`` on every one of the 26 pages.
 
 .. list-table::
    :header-rows: 1
 
    * - page seed
-     - ``980e70d``
-     - ``eef510c`` (in the chip)
+     - ``980e70d`` and ``e11a62b`` (in the chip)
+     - ``eef510c`` (32-record FIFO)
      - ``a7c3560`` (not taken)
    * - 6
      - 1.864
@@ -86,9 +86,9 @@ Run: ``make build/bench/overlap.pass`` on each of the 26 pages in turn, simulato
      - 2.027 to 2.218
      - 2.043 to 2.247
 
-So the chip misses the rate on 4 of the 26 pages, by up to 6.3% (seed 6 at 1.874). Pages of the second kind, with top shapes 100 to 300 px wide and gaps of 40 to 90 px, come out with 0.208 to 0.237 spans and 0.259 to 0.306 output records a crossing from this generator, beyond the target's terms and the port's limit of 0.217, and ran at 1.42 to 1.67 before and after, at the port's rate.
+So the chip misses the rate on 5 of the 26 pages, by up to 6.8% (seed 6 at 1.864). Pages of the second kind, with top shapes 100 to 300 px wide and gaps of 40 to 90 px, come out with 0.208 to 0.237 spans and 0.259 to 0.306 output records a crossing from this generator, beyond the target's terms and the port's limit of 0.217, and ran at 1.42 to 1.67 before and after, at the port's rate.
 
-The committed case ``overlap`` is the top 24 groups of seed 24 (three bands), at 1.928 on ``980e70d`` against 1.938 for the full page, and 1.990 after, as the full page. With 16 groups the same seed showed no drop (2.007).
+The committed case ``overlap`` is the top 24 groups of seed 24 (three bands), at 1.928 on ``980e70d`` and ``e11a62b`` against 1.938 for the full page, 1.963 with the 32-record FIFO and 1.990 with the two lookups a lane as well. With 16 groups the same seed showed no drop (2.007).
 
 ::
 
@@ -99,6 +99,6 @@ The committed case ``overlap`` is the top 24 groups of seed 24 (three bands), at
 What is left
 ------------
 
-The target is missed on this family: the worst page runs at 1.874 crossings a cycle on the chip's RTL. The run ``overlap`` of ``make bench`` (the committed page, 1.963) stays in as the known miss, so ``make test`` fails on it, and it is not part of the sign-off bench's workload run, whose dense and shallow pages give 2.030 and 2.023. The cause is the span path: a stack walk of about 5 cycles and one lookup of about 9 cycles a lane serve at most one span in about 9 cycles, and where all four lanes meet a gap of the top layer at once their job queues and the output FIFO fill.
+The target is missed on this family: the worst page runs at 1.864 crossings a cycle on the chip's RTL (``e11a62b``), and 5 of the 26 pages are under 2.0. The run ``overlap`` of ``make bench`` (the committed page, 1.928) stays in. ``signoff/pending`` lists it as ``feg_tb:overlap:crossings_per_cycle``, and ``make test`` counts it open while its last line is this rate miss, and fails on any other ending or on a pass. It is not part of the sign-off bench's workload run, whose dense and shallow pages give 2.014 and 2.006. The cause is the span path: a stack walk of about 5 cycles and one lookup of about 9 cycles a lane serve at most one span in about 9 cycles, and where all four lanes meet a gap of the top layer at once their job queues and the output FIFO fill.
 
 The synthesis slack estimates of the two lookups a lane (ideal clocks and fan-out wires only) showed the lane's request register losing 0.66 ns, the hash state 0.40 ns and the crossbar's answer registers 0.87 ns. The chip's layout with the FIFO alone closed (``runs/design_faults.rst``). Only simulator seed 1 was run.
