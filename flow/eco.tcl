@@ -41,9 +41,11 @@ global_route -start_incremental
 
 # clk balance
 # The tree is balanced on estimated wires, and on extracted ones the arrivals at the clk registers
-# spread wider. A clock gate or leaf buffer with registers before the window that ends at the
-# latest arrival gets a delay cell on its clock input, as long as its latest register stays
-# inside the window.
+# spread wider. The window of clock_balance_window is put where it holds the most registers (the
+# latest such place on a tie), so that a late tail of a few branches does not pull the others
+# after it. A clock gate or leaf buffer with registers before the window gets a delay cell on its
+# clock input, as long as its latest register stays inside the window. Registers after the window
+# are left to the timing repair.
 proc clk_origin {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [$net getFirstOutput]
@@ -90,7 +92,19 @@ foreach inst [$block getInsts] {
     dict lappend registers_of [$leaf getName] [$inst getName]
   }
 }
-set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+set sorted [lsort -real [dict values $arrival]]
+set count [llength $sorted]
+set best_held 0
+set first 0
+for {set last 0} {$last < $count} {incr last} {
+  while {[lindex $sorted $last] - [lindex $sorted $first] > $clock_balance_window} {
+    incr first
+  }
+  if {$last - $first + 1 >= $best_held} {
+    set best_held [expr {$last - $first + 1}]
+    set latest [lindex $sorted $last]
+  }
+}
 set window_start [expr {$latest - $clock_balance_window}]
 
 # gates first, then leaf buffers with what the gates' delays left early
@@ -133,7 +147,8 @@ foreach kind {gate leaf} {
     incr delayed
   }
 }
-puts [format "eco: clk arrivals end at %.3f ns, %d clock inputs delayed" $latest $delayed]
+puts [format "eco: clk window %.3f to %.3f ns holds %d of %d registers, %d after it; %d clock inputs delayed" \
+  $window_start $latest $best_held $count [llength [lmap t $sorted {if {$t > $latest} {set t} else continue}]] $delayed]
 
 # gate copies over the slew limit
 # Repairs after the tree move some registers apart, so a few gate copies drive more than the tree
