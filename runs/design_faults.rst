@@ -187,11 +187,70 @@ The FIFO is taken out again at ``e11a62b`` (``runs/overlap_rate.rst``), and the 
 
 The function checks of ``.ci/run`` on a fresh clone of ``7ab2aa0`` (the RTL and testbench of ``e11a62b``) drew the same mutants as on ``eef510c`` and left the same seven alive (``runs/mutants.rst``, Function checks of the fixes of release 1.3's faults).
 
+Fresh-clone sign-off of e11a62b
+-------------------------------
+
+Run: ``make signoff SIGNOFF_ARGS="--record -j 4"`` on a fresh clone of ``7ab2aa0`` (the RTL of ``e11a62b``, flow of ``0860227``) with ``build/`` linked to an empty folder, standard outline, 2026-12-23. The final DEF came out with the checksum of the main build's above. The project's checks passed (pad order, floorplan and scan, four-state reset, scan shift, layer check, fill report, fill timing), and the main call took 83 minutes::
+
+   PASS lock 3 of 3, design 14 of 14, size 2 of 2, structure 6 of 6, crossings 9 of 9
+   PASS placement 3 of 3, antenna 1 of 1, equiv 6 of 6, grid 11 of 11, rtl 6 of 6
+   PASS bench 18 of 18, parasitics 3 of 3, electrical 19 of 19, corners 12 of 12, slack 36 of 36
+   PASS coverage 3 of 3, power 6 of 6, drc 3 of 3, exceptions 3 of 3, constrained 19 of 19
+   PASS clocks 16 of 16, sdc 23 of 23, macros 15 of 15, ir 2 of 2, lvs 24 of 24
+   PASS gatesim 24 of 24, mutants 2 of 2
+   OPEN routing 5 of 6
+   FAIL goals 3 of 4
+   N/A record 37 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL feg_chip (not signed off): 27 passed; failed: goals; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.0267 ns, hold +0.1262 ns, power 120.28 mW against the goal of 116.4 mW, cell area 2.3309e6 um2 (2.2886e6 at release 1.2) and wire 7.55e6 um (7.42e6). ``make em-check`` passed. The extra-rules call was stopped after 34 minutes, since the layout was to be replaced, so it gave no verdict, and the ``runs/signoff.csv`` that the run wrote is not kept.
+
+``scripts/power_groups.py`` on the run's power table put 28.86 mW in the clock tree buffers (5,652 cells) against 21.14 mW (2,274 cells) at release 1.1; the other groups were within 0.3 mW of release 1.1's. The final DEF held 6,410 ``clk_balance`` cells: the ECO's balance step had delayed 3,205 clock inputs. At the route stage the clk registers came at 2.742 to 3.169 ns at slow, 20,000 of them between 2.75 and 3.0 ns and 836 between 3.0 and 3.17 ns, under leaf buffers and gates in the channel of the south SRAM row and the rows just above it, among others. A window that ends at the latest register (3.169 ns) started at 2.909 ns, before half of the registers, so the step delayed most of the tree to meet the tail. The route stage had +0.50 ns register to register at slow without any balance.
+
+Layout of the flow of f3fb293
+-----------------------------
+
+The ECO's balance window is now put where it holds the most registers (``f3fb293``, ``doc/backend.rst``, ECO). Both outlines' ECO and finishing stages were run again in the main build on their routed databases (``make -f tools/backend.mk finish BACKEND_ECO=1``, eight threads, ``BACKEND_CPUS=7-14``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - standard outline
+     - compact outline
+   * - balance window at slow; registers in it, after it; clock inputs delayed
+     - 2.777 to 3.037 ns; 20,446 of 20,947, 431; 36
+     - 2.705 to 2.965 ns; 20,842 of 20,947, 56; 27 (229 with the flow of ``0860227``)
+   * - setup, func slow, after the ECO (flow's timer)
+     - +0.028 ns at ``out_data[0]``, +0.50 ns register to register
+     - +0.118 ns
+   * - hold, fast, after the ECO
+     - +0.116 ns
+     - +0.101 ns
+   * - router DRC after the ECO
+     - 0
+     - 0
+   * - clk register arrival spread, slow, after the ECO
+     - 0.403 ns
+     - 0.311 ns
+   * - sign-off slack, clocks and electrical checks (``--only``)
+     - 36 of 36, 16 of 16, 19 of 19; setup +0.0268 ns, hold +0.1163 ns
+     - 36 of 36, 16 of 16, 19 of 19; setup +0.1161 ns, hold +0.1007 ns
+   * - fill bound (``fill-timing``), func slow setup with fill
+     - +0.021 ns, TNS 0 in all 12 scenes
+     - +0.117 ns, TNS 0 in all 12 scenes
+   * - metal fill, Metal2 global and lowest window
+     - 39.07%, 32.91%
+     - 38.04%, 31.14%
+   * - power estimate (``make power-estimate``, final database, typical SPEF of the ECO)
+     - 113.90 mW; 120.10 mW on the fresh clone's layout of ``e11a62b`` above, which sign-off put at 120.28 mW
+     - not run
+
 Not checked here
 ----------------
 
 * That a reused slot never repeats a span without an overflow rests on reasoning and on the lane unit bench's random rows at the table's limit (every span checked against a pixel reference), not on a proof.
 * A GROUP that is dropped leaves the EDGE records after it, which then join the group before it. The format-error bit is set for the GROUP.
-* The compact outline has no GDS of this netlist: the fill keeps its release 1.3 settings, and with them the compact layout's Metal2 comes 0.23 points under the fill's global target. Its sign-off, and the whole ``make signoff`` of either outline on a fresh clone, are still to run.
-* The compact outline's clk arrivals spread over 0.406 ns at the slow corner after the ECO, wider than the 0.30 ns that release 1.2 aimed at. No sign-off limit reads the spread, and its clocks check has not run on this layout.
+* The whole ``make signoff`` of either outline on a fresh clone of the flow of ``f3fb293`` has not run to its end (README, Open items).
+* The standard outline's clk arrivals spread over 0.403 ns at the slow corner after the ECO, wider than the 0.30 ns that release 1.2 aimed at, since the balance now leaves 431 late registers after its window. No sign-off limit reads the spread, and the sign-off clocks check passes.
 * The decoder's branch in the edge stepper for an EDGE that arrives while a GROUP is awaited can no longer be reached. It is left in place.
