@@ -246,6 +246,25 @@ The ECO's balance window is now put where it holds the most registers (``f3fb293
      - 113.90 mW; 120.10 mW on the fresh clone's layout of ``e11a62b`` above, which sign-off put at 120.28 mW
      - not run
 
+Fresh-clone sign-off of the flow of f3fb293
+-------------------------------------------
+
+Run: ``make signoff SIGNOFF_ARGS="--record -j 4"`` on a fresh clone of ``f3fb293`` with ``build/`` linked to an empty folder, standard outline, 2026-12-23. The clone stood outside the project's folder, so the sign-off command found no lock to compare and gave lock N/A; ``signoff run signoff/feg_chip.toml --only lock`` on the project's checkout of the same files passed 3 of 3. The final DEF has the checksum of the main build's layout of the same flow (``88122f3ae97f``). The project's checks passed (pad order, floorplan and scan, four-state reset, scan shift, layer check, fill report, fill timing), and the main call took 82 minutes::
+
+   PASS design 14 of 14, size 2 of 2, structure 6 of 6, placement 3 of 3, crossings 9 of 9
+   PASS equiv 6 of 6, antenna 1 of 1, bench 18 of 18, grid 11 of 11, parasitics 3 of 3
+   PASS electrical 19 of 19, corners 12 of 12, slack 36 of 36, coverage 3 of 3, clocks 16 of 16
+   PASS exceptions 3 of 3, constrained 19 of 19, sdc 23 of 23, drc 3 of 3, rtl 6 of 6
+   PASS macros 15 of 15, power 6 of 6, ir 2 of 2, gatesim 24 of 24, lvs 24 of 24, mutants 2 of 2
+   PASS goals 4 of 4
+   OPEN routing 5 of 6
+   N/A lock, frozen, rebuilt, levels, faults, record (37 figures were written to runs/signoff.csv, not compared)
+   SIGNOFF OPEN feg_chip (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Power 114.08 mW (goal 116.4 mW), setup +0.0268 ns, hold +0.1163 ns, cell area 2.3076e6 um2, wire 7.52e6 um, 2.014 and 2.006 crossings a cycle. The mutant check left 0, 12, 15, 18, 97, 100 and 111 alive, as on ``eef510c``. ``make em-check`` passed. ``runs/signoff.csv`` holds this run's figures for ``feg_chip``. The power groups put 22.89 mW in the clock tree buffers (2,531 cells), 1.75 mW over release 1.1, and the other groups as in the run of ``e11a62b`` above.
+
+The extra-rules call of the same ``make signoff`` had started when the session's time ran short, and it was cut off without a verdict, so this ``make signoff`` did not run to its end.
+
 Not checked here
 ----------------
 

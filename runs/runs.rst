@@ -506,3 +506,63 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0
      - 90,285
      - ``design_faults.rst``
+   * - fixes without the FIFO, standard outline
+     - ``e11a62b``, flow of ``0860227``
+     - GDS
+     - +0.028
+     - 0
+     - +0.126
+     - \-
+     - 0
+     - 89,153
+     - ``design_faults.rst``
+   * - the same, compact outline
+     - ``e11a62b``, flow of ``0860227``
+     - GDS
+     - +0.118
+     - 0
+     - +0.101
+     - \-
+     - 0
+     - 89,153
+     - ``design_faults.rst``
+   * - the same standard outline, make signoff on a fresh clone (SIGNOFF FAIL: power 120.28 mW; extra rules stopped)
+     - ``7ab2aa0``
+     - sign-off
+     - +0.027
+     - 0
+     - +0.126
+     - \-
+     - 0
+     - 89,153
+     - ``design_faults.rst``
+   * - balance window where it holds the most registers, standard outline (power estimate 113.90 mW)
+     - ``e11a62b``, flow of ``f3fb293``
+     - GDS
+     - +0.028
+     - 0
+     - +0.116
+     - \-
+     - 0
+     - 89,153
+     - ``design_faults.rst``
+   * - the same, compact outline
+     - ``e11a62b``, flow of ``f3fb293``
+     - GDS
+     - +0.118
+     - 0
+     - +0.101
+     - \-
+     - 0
+     - 89,153
+     - ``design_faults.rst``
+   * - the standard outline of that flow, make signoff on a fresh clone (main call SIGNOFF OPEN, routing only; 114.08 mW; extra rules cut off)
+     - ``f3fb293``
+     - sign-off
+     - +0.027
+     - 0
+     - +0.116
+     - \-
+     - 0
+     - 89,153
+     - ``design_faults.rst``
