@@ -265,11 +265,32 @@ Power 114.08 mW (goal 116.4 mW), setup +0.0268 ns, hold +0.1163 ns, cell area 2.
 
 The extra-rules call of the same ``make signoff`` had started when the session's time ran short, and it was cut off without a verdict, so this ``make signoff`` did not run to its end.
 
+Fresh-clone sign-off of the compact outline
+-------------------------------------------
+
+Run: ``make signoff OUTLINE=compact SIGNOFF_ARGS="--record -j 4"`` on a fresh clone of ``085122c`` (the RTL of ``e11a62b`` and the flow of ``f3fb293``; the commits after ``f3fb293`` change only records and docs), cloned inside the project's folder, with an empty build folder, 2026-12-23 and 24. The final DEF has the checksum of the main build's compact layout of the same flow (``46ecbd6bb361``). The project's checks passed (pad order, floorplan and scan, four-state reset, scan shift, layer check, fill report, fill timing), and the main call took 133 minutes (21:53 to 00:06; the standard outline's took 82 in the run above)::
+
+   PASS lock 2 of 2, design 14 of 14, size 2 of 2, structure 6 of 6, placement 3 of 3
+   PASS antenna 1 of 1, crossings 9 of 9, equiv 6 of 6, grid 11 of 11, electrical 19 of 19
+   PASS parasitics 3 of 3, bench 18 of 18, corners 12 of 12, slack 36 of 36, rtl 6 of 6
+   PASS exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16, sdc 23 of 23, power 6 of 6
+   PASS coverage 3 of 3, ir 2 of 2, drc 3 of 3, lvs 24 of 24, macros 15 of 15, gatesim 24 of 24
+   PASS mutants 2 of 2, goals 5 of 5
+   OPEN routing 5 of 6
+   N/A frozen, rebuilt, levels, faults, record (37 figures were written to runs/signoff.csv, not compared)
+   SIGNOFF OPEN feg_chip_compact (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Power 111.18 mW (goal 116.4 mW; 110.41 mW at release 1.2), setup +0.1161 ns, hold +0.1007 ns, IR drop 5.80 mV on VDD (0.48%) and 5.62 mV on VSS, cell area 2.2808e6 um2 (2.2752e6 at release 1.2), wire 7.02e6 um (7.07e6), 2.014 and 2.006 crossings a cycle, mutants 26 of 30 and 17 of 20 with 0, 12, 15, 18, 97, 100 and 111 alive, as on the standard outline. The routing top-layer item failed as before (40 nets above Metal5, each a pad's own pin on TopMetal2), so its 'tool:' row stands with this machine's command (1.6d). ``make em-check`` passed (108 seconds). ``runs/signoff.csv`` holds this run's figures for ``feg_chip_compact``.
+
+``scripts/power_groups.py`` on the run's power table: 20.75 mW in the clock tree buffers (2,208 cells), 35.40 mW in the pads, 20.65 mW in the 4,597 registers on the free-running clock, and 67.41 mW in the clock network as a whole (nets, sink pins, gates and registers).
+
+The extra-rules call of the same ``make signoff`` (``make drc-extra OUTLINE=compact``, started at 00:12) had not ended when this record was committed.
+
 Not checked here
 ----------------
 
 * That a reused slot never repeats a span without an overflow rests on reasoning and on the lane unit bench's random rows at the table's limit (every span checked against a pixel reference), not on a proof.
 * A GROUP that is dropped leaves the EDGE records after it, which then join the group before it. The format-error bit is set for the GROUP.
-* The whole ``make signoff`` of either outline on a fresh clone of the flow of ``f3fb293`` has not run to its end (README, Open items).
+* The standard outline's whole ``make signoff`` on a fresh clone of the flow of ``f3fb293`` has not run to its end: its extra-rules call was cut off (README, Open items).
 * The standard outline's clk arrivals spread over 0.403 ns at the slow corner after the ECO, wider than the 0.30 ns that release 1.2 aimed at, since the balance now leaves 431 late registers after its window. No sign-off limit reads the spread, and the sign-off clocks check passes.
 * The decoder's branch in the edge stepper for an EDGE that arrives while a GROUP is awaited can no longer be reached. It is left in place.

@@ -566,3 +566,13 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0
      - 89,153
      - ``design_faults.rst``
+   * - the compact outline of that flow, make signoff OUTLINE=compact on a fresh clone (main call SIGNOFF OPEN, routing only; 111.18 mW; em-check passed)
+     - ``085122c``
+     - sign-off
+     - +0.116
+     - 0
+     - +0.101
+     - \-
+     - 0
+     - 89,153
+     - ``design_faults.rst``
