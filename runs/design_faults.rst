@@ -284,6 +284,8 @@ Power 111.18 mW (goal 116.4 mW; 110.41 mW at release 1.2), setup +0.1161 ns, hol
 
 ``scripts/power_groups.py`` on the run's power table: 20.75 mW in the clock tree buffers (2,208 cells), 35.40 mW in the pads, 20.65 mW in the 4,597 registers on the free-running clock, and 67.41 mW in the clock network as a whole (nets, sink pins, gates and registers).
 
+``make antenna-strict OUTLINE=compact`` on the run's final GDS, beside the extra-rules call below: ``PASS: 0 markers in 31 rule categories`` (93 minutes).
+
 The extra-rules call of the same ``make signoff`` (``make drc-extra OUTLINE=compact``, started at 00:12) had not ended when this record was committed.
 
 Not checked here
