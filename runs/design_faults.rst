@@ -284,7 +284,7 @@ Power 111.18 mW (goal 116.4 mW; 110.41 mW at release 1.2), setup +0.1161 ns, hol
 
 ``scripts/power_groups.py`` on the run's power table: 20.75 mW in the clock tree buffers (2,208 cells), 35.40 mW in the pads, 20.65 mW in the 4,597 registers on the free-running clock, and 67.41 mW in the clock network as a whole (nets, sink pins, gates and registers).
 
-``make antenna-strict OUTLINE=compact`` on the run's final GDS, beside the extra-rules call below: ``PASS: 0 markers in 31 rule categories`` (93 minutes).
+``make antenna-strict OUTLINE=compact`` on the run's final GDS, beside the extra-rules call below: ``PASS: 0 markers in 31 rule categories`` (93 minutes). The same on the standard outline's layout of the flow of ``f3fb293``, rebuilt from a fresh clone to its final GDS (final DEF ``88122f3ae97f``, as in the run above): ``PASS: 0 markers in 31 rule categories`` (86 minutes).
 
 The extra-rules call of the same ``make signoff`` (``make drc-extra OUTLINE=compact``, started at 00:12) had not ended when this record was committed.
 
