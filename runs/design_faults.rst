@@ -286,13 +286,13 @@ Power 111.18 mW (goal 116.4 mW; 110.41 mW at release 1.2), setup +0.1161 ns, hol
 
 ``make antenna-strict OUTLINE=compact`` on the run's final GDS, beside the extra-rules call below: ``PASS: 0 markers in 31 rule categories`` (93 minutes). The same on the standard outline's layout of the flow of ``f3fb293``, rebuilt from a fresh clone to its final GDS (final DEF ``88122f3ae97f``, as in the run above): ``PASS: 0 markers in 31 rule categories`` (86 minutes).
 
-The extra-rules call of the same ``make signoff`` (``make drc-extra OUTLINE=compact``, started at 00:12) had not ended when this record was committed.
+The extra-rules call of the same ``make signoff`` (``make drc-extra OUTLINE=compact``, started at 00:12) had given no verdict after four hours, when the session's time ran out (its last deck still running, with an antenna run and a CI run beside it for part of the time), so this ``make signoff`` did not run to its end either.
 
 Not checked here
 ----------------
 
 * That a reused slot never repeats a span without an overflow rests on reasoning and on the lane unit bench's random rows at the table's limit (every span checked against a pixel reference), not on a proof.
 * A GROUP that is dropped leaves the EDGE records after it, which then join the group before it. The format-error bit is set for the GROUP.
-* The standard outline's whole ``make signoff`` on a fresh clone of the flow of ``f3fb293`` has not run to its end: its extra-rules call was cut off (README, Open items).
+* Neither outline's whole ``make signoff`` on a fresh clone of the flow of ``f3fb293`` has run to its end: both extra-rules calls were cut off without a verdict (README, Open items).
 * The standard outline's clk arrivals spread over 0.403 ns at the slow corner after the ECO, wider than the 0.30 ns that release 1.2 aimed at, since the balance now leaves 431 late registers after its window. No sign-off limit reads the spread, and the sign-off clocks check passes.
 * The decoder's branch in the edge stepper for an EDGE that arrives while a GROUP is awaited can no longer be reached. It is left in place.
