@@ -63,7 +63,7 @@ Signals use Metal1 to Metal5. The grid owns TopMetal1 and TopMetal2, and uses Me
 
 After global routing the stage times the design on the global routes and repairs it. Every net is then routed globally again, since an incremental update of the routes once sent a register's output round an SRAM. Antennas are repaired with ``sg13g2_antennanp`` diodes and a ratio margin of 30%. Fill cells go into every row gap before detailed routing. Only ``sg13g2_fill_1`` to ``sg13g2_fill_8`` are used, because the decap cells break the kit's Metal1 rule M1.b. The routed DEF is then extracted by ``flow/extract.tcl`` as sign-off extracts it: the kit's extraction rules, every via at the technology LEF's resistance, and the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. The router's own extractor reads the pad cells' pins as metal, and a platform script sets the vias to a tenth of their resistance, so no stage times routed wires with it.
 
-The ECO stage (``flow/eco.tcl``) reads the routed database and times it on those parasitics. The tree was balanced on estimated wires, and on extracted ones the arrivals at the ``clk`` registers spread wider, mostly at the early end. After removing the fill cells, the stage puts a window of 0.26 ns where it holds the most ``clk`` registers at the slow corner (the latest such place on a tie), and puts a delay cell (``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1`` or ``sg13g2_dlygate4sd2_1``, about 0.13, 0.24 and 0.32 ns there) on the clock input of each gate, and then of each leaf buffer, whose registers come before the window, as long as its latest register stays inside it. Registers after the window are left to the timing repair: a late tail of a few branches would otherwise pull the whole tree after it, as in a layout of ``e11a62b`` where a window that ended at the latest register put delay cells on 3,205 clock inputs and took sign-off power from about 114 to 120.28 mW (``runs/design_faults.rst``). Then it splits the gates over the slew limit and repairs slew, setup and hold with a margin of 0.05 ns for setup and 20% for slew and load (in the compact outline, the hold repair buffers only endpoints under its margin of 0.1 ns; in the standard outline it pads every endpoint that it visits, as built for release 1.1), and then slew and load once more, because timing repair can leave a weak buffer on a long scan-enable branch. Only new and resized cells are legalized. Every net on a changed cell loses its wires, the global routes are updated and the detailed router closes them. Diodes and fill cells are then placed again.
+The ECO stage (``flow/eco.tcl``) reads the routed database and times it on those parasitics. The tree was balanced on estimated wires, and on extracted ones the arrivals at the ``clk`` registers spread wider, mostly at the early end. After removing the fill cells, the stage puts a window of 0.26 ns where it holds the most ``clk`` registers at the slow corner (the latest such place on a tie), and puts a delay cell (``sg13g2_buf_1``, ``sg13g2_dlygate4sd1_1`` or ``sg13g2_dlygate4sd2_1``, about 0.13, 0.24 and 0.32 ns there) on the clock input of each gate, and then of each leaf buffer, whose registers come before the window, as long as its latest register stays inside it. Registers after the window are left to the timing repair: a late tail of a few branches would otherwise pull the whole tree after it. Then it splits the gates over the slew limit and repairs slew, setup and hold with a margin of 0.05 ns for setup and 20% for slew and load (in the compact outline, the hold repair buffers only endpoints under its margin of 0.1 ns; in the standard outline it pads every endpoint that it visits, as built for release 1.1), and then slew and load once more, because timing repair can leave a weak buffer on a long scan-enable branch. Only new and resized cells are legalized. Every net on a changed cell loses its wires, the global routes are updated and the detailed router closes them. Diodes and fill cells are then placed again.
 
 Finishing
 ---------

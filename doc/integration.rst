@@ -69,7 +69,7 @@ rst_n is active low. Every clock domain takes it through its own two-flop reset 
 
 1. Bring up VDD and IOVDD. The design sets no order between them, and the kit's pad library documentation states none.
 2. Hold rst_n, test_mode, scan_en and in_valid low and spi_cs_n high. out_credit may rest at either level.
-3. Start clk, in_clk and out_board_clk, and keep rst_n low for at least 350 ns (40 cycles of clk), as the four-state reset check does. Shorter pulses are not verified. spi_sclk need not run.
+3. Start clk, in_clk and out_board_clk, and keep rst_n low for at least 350 ns (40 cycles of clk), as for every assertion of rst_n (interface specification, Resets) and as the four-state reset check does. Shorter pulses are not verified. spi_sclk need not run.
 4. Release rst_n. An SPI frame may start at once. in_ready rises a few in_clk cycles later, and the SoC sends its first byte when it sees in_ready high. The output port leaves reset at most nine out_board_clk cycles after rst_n rises and counts a credit transition after the ninth rising edge of out_board_clk that follows the rise of rst_n.
 5. Software reads ID (0xFE60_0001) and CONFIG, and writes IRQ_ENABLE, which the reset cleared.
 

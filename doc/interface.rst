@@ -91,7 +91,7 @@ A record goes out as two transfers of 16 bits in consecutive out_board_clk cycle
 Resets
 ------
 
-rst_n resets every domain. Through register CONTROL, software can also hold one domain in reset.
+rst_n resets every domain. Each time rst_n is asserted it stays low for at least 350 ns (40 cycles of clk), with clk, in_clk and out_board_clk running. Through register CONTROL, software can also hold one domain in reset.
 
 .. list-table::
    :header-rows: 1
