@@ -288,11 +288,32 @@ Power 111.18 mW (goal 116.4 mW; 110.41 mW at release 1.2), setup +0.1161 ns, hol
 
 The extra-rules call of the same ``make signoff`` (``make drc-extra OUTLINE=compact``, started at 00:12) had given no verdict after four hours, when the session's time ran out (its last deck still running, with an antenna run and a CI run beside it for part of the time), so this ``make signoff`` did not run to its end either.
 
+Fresh-clone sign-off of 8e4c2bc, standard outline
+-------------------------------------------------
+
+Run: ``make signoff SIGNOFF_ARGS="--record -j 4"`` on a fresh clone of ``8e4c2bc`` (the RTL of ``e11a62b`` and the flow of ``f3fb293``; the commits after ``f3fb293`` change only records and docs), cloned inside the project's folder, with an empty build folder, 2026-12-24, started at 04:56. The build to the final GDS and the project's checks took 49 minutes, and the final DEF has the checksum of the runs above (``88122f3ae97f``). The project's checks passed (pad order, floorplan and scan, four-state reset, scan shift, layer check, fill report, fill timing). The main call took 150 minutes (05:46 to 08:16)::
+
+   PASS lock 3 of 3, design 14 of 14, size 2 of 2, structure 6 of 6, antenna 1 of 1
+   PASS equiv 6 of 6, placement 3 of 3, crossings 9 of 9, bench 18 of 18, grid 11 of 11
+   PASS parasitics 3 of 3, electrical 19 of 19, slack 36 of 36, corners 12 of 12, coverage 3 of 3
+   PASS drc 3 of 3, rtl 6 of 6, lvs 24 of 24, exceptions 3 of 3, constrained 19 of 19, sdc 23 of 23
+   PASS clocks 16 of 16, power 6 of 6, macros 15 of 15, ir 2 of 2, gatesim 24 of 24, mutants 2 of 2
+   PASS goals 4 of 4
+   OPEN routing 5 of 6
+   N/A frozen, rebuilt, levels, faults, record (37 figures were written to runs/signoff.csv, not compared)
+   SIGNOFF OPEN feg_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Power 114.08 mW (goal 116.4 mW), setup +0.0268 ns, hold +0.1163 ns, IR drop 6.2 mV on VDD (0.52%) and 5.7 mV on VSS (0.475%), 2.014 and 2.006 crossings a cycle, mutants 26 of 30 and 17 of 20 with 0, 12, 15, 18, 97, 100 and 111 alive. Every figure that ``--record`` wrote equals the committed row of ``runs/signoff.csv`` for ``feg_chip`` (the file came out unchanged). The routing top-layer item failed as before, on the 40 pads' own pins on TopMetal2, so its 'tool:' row stands. ``make em-check`` passed (103 seconds).
+
+The extra-rules call of the same ``make signoff`` (``make drc-extra``, started at 08:20) had not given a verdict when this record was written (10:00); its four decks were still running.
+
+Beside the build, and before the main call started, the compact outline was rebuilt on other cores (``BACKEND_CPUS=7-14``) from another fresh clone of ``8e4c2bc`` through every step of ``make signoff OUTLINE=compact`` before the sign-off call (``make place``, ``pnr-checks``, the finishing stage with the ECO, ``views``, ``xcheck``, ``scan-shift``, ``layer-check``, ``fill-report``, ``fill-timing``). All of them passed, and the final DEF has the checksum of the compact run above (``46ecbd6bb361``). Its extra-rules call was not made this session: it does not fit in memory beside the standard outline's main call or extra-rules call. ``.ci/run`` on a third fresh clone of ``8e4c2bc`` with an empty home folder passed every step (``make test`` 20 passed, 0 failed, 1 open: ``overlap``) in 25 minutes, beside the two builds.
+
 Not checked here
 ----------------
 
 * That a reused slot never repeats a span without an overflow rests on reasoning and on the lane unit bench's random rows at the table's limit (every span checked against a pixel reference), not on a proof.
 * A GROUP that is dropped leaves the EDGE records after it, which then join the group before it. The format-error bit is set for the GROUP.
-* Neither outline's whole ``make signoff`` on a fresh clone of the flow of ``f3fb293`` has run to its end: both extra-rules calls were cut off without a verdict (README, Open items).
+* Neither outline's whole ``make signoff`` on a fresh clone of the flow of ``f3fb293`` has run to its end: the extra-rules calls gave no verdict (README, Open items).
 * The standard outline's clk arrivals spread over 0.403 ns at the slow corner after the ECO, wider than the 0.30 ns that release 1.2 aimed at, since the balance now leaves 431 late registers after its window. No sign-off limit reads the spread, and the sign-off clocks check passes.
 * The decoder's branch in the edge stepper for an EDGE that arrives while a GROUP is awaited can no longer be reached. It is left in place.
