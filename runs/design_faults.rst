@@ -288,10 +288,10 @@ Power 111.18 mW (goal 116.4 mW; 110.41 mW at release 1.2), setup +0.1161 ns, hol
 
 The extra-rules call of the same ``make signoff`` (``make drc-extra OUTLINE=compact``, started at 00:12) had given no verdict after four hours, when the session's time ran out (its last deck still running, with an antenna run and a CI run beside it for part of the time), so this ``make signoff`` did not run to its end either.
 
-Fresh-clone sign-off of 8e4c2bc, standard outline
+Fresh-clone sign-off of 9f49d69, standard outline
 -------------------------------------------------
 
-Run: ``make signoff SIGNOFF_ARGS="--record -j 4"`` on a fresh clone of ``8e4c2bc`` (the RTL of ``e11a62b`` and the flow of ``f3fb293``; the commits after ``f3fb293`` change only records and docs), cloned inside the project's folder, with an empty build folder, 2026-12-24, started at 04:56. The build to the final GDS and the project's checks took 49 minutes, and the final DEF has the checksum of the runs above (``88122f3ae97f``). The project's checks passed (pad order, floorplan and scan, four-state reset, scan shift, layer check, fill report, fill timing). The main call took 150 minutes (05:46 to 08:16)::
+Run: ``make signoff SIGNOFF_ARGS="--record -j 4"`` on a fresh clone of ``9f49d69`` (the RTL of ``e11a62b`` and the flow of ``f3fb293``; the commits after ``f3fb293`` change only records and docs, ``8e4c2bc`` among them), cloned inside the project's folder, with an empty build folder, 2026-12-24, started at 04:56. The build to the final GDS and the project's checks took 49 minutes, and the final DEF has the checksum of the runs above (``88122f3ae97f``). The project's checks passed (pad order, floorplan and scan, four-state reset, scan shift, layer check, fill report, fill timing). The main call took 150 minutes (05:46 to 08:16)::
 
    PASS lock 3 of 3, design 14 of 14, size 2 of 2, structure 6 of 6, antenna 1 of 1
    PASS equiv 6 of 6, placement 3 of 3, crossings 9 of 9, bench 18 of 18, grid 11 of 11

@@ -576,8 +576,8 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0
      - 89,153
      - ``design_faults.rst``
-   * - the standard outline of that flow, make signoff on a fresh clone of 8e4c2bc (main call SIGNOFF OPEN, routing only; 114.08 mW; em-check passed; extra rules: no verdict when recorded)
-     - ``8e4c2bc``
+   * - the standard outline of that flow, make signoff on a fresh clone of 9f49d69 (main call SIGNOFF OPEN, routing only; 114.08 mW; em-check passed; extra rules: no verdict when recorded)
+     - ``9f49d69``
      - sign-off
      - +0.027
      - 0
