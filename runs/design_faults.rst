@@ -309,6 +309,17 @@ The extra-rules call of the same ``make signoff`` (``make drc-extra``, started a
 
 Beside the build, and before the main call started, the compact outline was rebuilt on other cores (``BACKEND_CPUS=7-14``) from another fresh clone of ``8e4c2bc`` through every step of ``make signoff OUTLINE=compact`` before the sign-off call (``make place``, ``pnr-checks``, the finishing stage with the ECO, ``views``, ``xcheck``, ``scan-shift``, ``layer-check``, ``fill-report``, ``fill-timing``). All of them passed, and the final DEF has the checksum of the compact run above (``46ecbd6bb361``). Its extra-rules call was not made this session: it does not fit in memory beside the standard outline's main call or extra-rules call. ``.ci/run`` on a third fresh clone of ``8e4c2bc`` with an empty home folder passed every step (``make test`` 20 passed, 0 failed, 1 open: ``overlap``) in 25 minutes, beside the two builds.
 
+Fresh-clone sign-off of 8e4c2bc, compact outline, and the standard outline's extra rules again
+-----------------------------------------------------------------------------------------------
+
+Run: ``make signoff OUTLINE=compact SIGNOFF_ARGS="--record -j 4"`` in the fresh clone of ``8e4c2bc`` whose build is described above, 2026-12-24, started at 16:24. The finishing stages (clock tree to final GDS) ran again, since their command line carries the core set and the earlier build had used ``BACKEND_CPUS=7-14``; with the default set they gave the same final DEF (``46ecbd6bb361``). The project's checks passed again (pad order, floorplan and scan, four-state reset, scan shift, layer check, fill report, fill timing). The main call ran from 17:08 to about 19:40::
+
+   SIGNOFF OPEN feg_chip_compact (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Every group passed but routing (the 'tool:' top-layer row, as before), goals 5 of 5, lvs 24 of 24, drc 3 of 3, gatesim 24 of 24, mutants 2 of 2: power 111.18 mW, setup +0.1161 ns, hold +0.1007 ns, IR drop 5.80 mV (0.48%), 2.014 and 2.006 crossings a cycle, mutants 26 of 30 and 17 of 20. The figures that ``--record`` wrote equal the committed compact rows of ``runs/signoff.csv`` (the file came out unchanged). ``make em-check`` passed (91 seconds). Its extra-rules call started at 19:43 and had given no verdict when this record was written, at the end of the session's time.
+
+Beside it, the standard outline's extra-rules step was run again on its own (``make drc-extra SIGNOFF_ARGS="-j 4"``) in the clone of ``9f49d69`` and on the build of its ``make signoff`` above, from 13:58, since that step had given no verdict. The command cut the kit's extra deck into six parts and ran them, with the main, well and density decks, four at a time from 14:11: every part but ``extra0`` (the extra rules other than latch-up, metal and via rules, on one core, flat) ended by 16:32. ``extra0`` was still running at 19:45, after 5 hours 34 minutes, with no verdict; in the earlier session it had run for over 4 hours 40 minutes before that session ended. The command gives each deck 180 minutes times the configuration's patience of 4. So neither outline's extra-rules call has given a verdict on the layouts of the flow of ``f3fb293``; on release 1.3's standard GDS the same call had taken 2 hours 35 minutes.
+
 Not checked here
 ----------------
 

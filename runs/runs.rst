@@ -586,3 +586,13 @@ Each row is one run of the flow; records of the runs that decided something are 
      - 0
      - 89,153
      - ``design_faults.rst``
+   * - the compact outline of that flow, make signoff OUTLINE=compact on a fresh clone of 8e4c2bc (main call SIGNOFF OPEN, routing only; 111.18 mW; em-check passed; extra rules: no verdict when recorded); the standard outline's extra rules run again: no verdict after 5 h 34 min
+     - ``8e4c2bc``
+     - sign-off
+     - +0.116
+     - 0
+     - +0.101
+     - \-
+     - 0
+     - 89,153
+     - ``design_faults.rst``
