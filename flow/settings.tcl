@@ -85,8 +85,11 @@ set pin_strip_density 50
 set port_gap_density 30
 
 # power grid
+# The VDD and VSS loops of the ring are 10 um wide and run the core's full length side by side, so
+# they stand 5.0 um apart, the least space that the kit's rule TM2.bR gives beside a TopMetal2 line
+# wider than 5.0 um over a parallel run of more than 50 um.
 set grid_ring_width 10.0
-set grid_ring_spacing 4.0
+set grid_ring_spacing 5.0
 set grid_ring_core_offset 6.0
 set grid_rail_width 0.44
 set grid_tm1_width 6.0
