@@ -155,11 +155,21 @@ module feg_tb;
   // SPI master
   logic [31:0] spi_data = '0;
 
+  // The IRQ_ENABLE bits that may be set: cleared when rst_n falls, set by the frame that writes them
+  // from its start, since the write can take effect before the task returns, and kept only if the
+  // frame is whole, since a frame cut short writes nothing.
+  logic [6:0] irq_enable_written = '0;
+
   task automatic spi_frame(input bit read, input logic [6:0] address, input logic [31:0] write_data,
                            output logic [31:0] read_data, input int bits = 48);
     logic [47:0] frame;
+    logic [6:0] enable_before;
+    bit enable_write;
     frame = {read, address, 8'h00, read ? 32'h0 : write_data};
     read_data = '0;
+    enable_write = !read && address == RegIrqEnable;
+    enable_before = irq_enable_written;
+    if (enable_write) irq_enable_written |= write_data[6:0];
     spi_cs_n = 1'b0;
     for (int i = 0; i < bits; i++) begin
       spi_mosi = frame[47 - i];
@@ -175,8 +185,29 @@ module feg_tb;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     #100;
+    if (enable_write) irq_enable_written = bits == 48 ? write_data[6:0] : enable_before;
     if (read && $isunknown(read_data)) fail($sformatf("register %02h read as %h", address, read_data));
   endtask
+
+  // irq is high only while an IRQ_STATUS bit whose IRQ_ENABLE bit is set is set, and rst_n clears
+  // IRQ_ENABLE (interface specification, SPI and Resets). So irq is low from shortly after rst_n
+  // falls, through the reset, until IRQ_ENABLE is written, and whenever IRQ_ENABLE was last written
+  // zero. IrqSettleCycles of clk allow for the reset synchronizer, the write's crossing to clk and
+  // the irq register; rst_n stays low longer than that each time the bench asserts it.
+  localparam int IrqSettleCycles = 16;
+  int irq_quiet_cycles = 0;
+
+  always @(negedge rst_n) irq_enable_written = '0;
+
+  always @(posedge clk) begin
+    if (irq_enable_written != 7'd0) begin
+      irq_quiet_cycles = 0;
+    end else if (irq_quiet_cycles < IrqSettleCycles) begin
+      irq_quiet_cycles++;
+    end else if (irq !== 1'b0) begin
+      fail($sformatf("irq is %b with IRQ_ENABLE zero for %0d cycles of clk (rst_n %b)", irq, IrqSettleCycles, rst_n));
+    end
+  end
 
   task automatic spi_write(input logic [6:0] address, input logic [31:0] data);
     spi_frame(1'b0, address, data, spi_data);
