@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: all test model-test units bench synth equivalence early signoff-quick signoff drc-extra em-check cell-changes pad-table \
   congestion-map \
-  layer-check fill-report antenna-strict clean FORCE
+  layer-check fill-report antenna-strict drc-tm2 clean FORCE
 
 RTL_FILES := $(shell cat rtl/files.f)
 TB_FILES := $(shell cat tb/feg_tb.f 2>/dev/null)
@@ -175,6 +175,21 @@ antenna-strict:
 	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=feg_chip \
 	  -rd report=$(abspath $(ANTENNA_DIR))/strict.lyrdb -rd threads=4 > $(ANTENNA_DIR)/strict.log 2>&1
 	python3 scripts/count_markers.py $(ANTENNA_DIR)/strict.lyrdb --min-categories 31
+
+# The kit's rule TM2.bR (5.0 um beside a TopMetal2 line wider than 5.0 um over a run longer than
+# 50 um), which the sign-off command's DRC report does not show, checked with the values of the
+# kit's rule table (scripts/check_tm2_wide_space.drc says why the kit's own deck misses it). Seconds
+# on the final GDS. Fails on any marker.
+KIT_DRC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+TM2_DIR := $(OUTLINE_BUILD)/tm2
+TM2_GDS ?= $(OUTLINE_BUILD)/gds/feg_chip.gds
+
+drc-tm2:
+	@mkdir -p $(TM2_DIR)
+	rm -f $(TM2_DIR)/tm2.lyrdb
+	set -o pipefail; klayout -b -r scripts/check_tm2_wide_space.drc -rd input=$(abspath $(TM2_GDS)) -rd topcell=feg_chip \
+	  -rd rules=$(KIT_DRC_RULES) -rd report=$(abspath $(TM2_DIR))/tm2.lyrdb 2>&1 | tee $(TM2_DIR)/tm2.log
+	python3 scripts/count_markers.py $(TM2_DIR)/tm2.lyrdb --min-categories 1
 
 # Full sign-off from a clean checkout. Every stage reruns only when its inputs' content changed,
 # so this builds the chip from synthesis to GDS, with the ECO stage, and writes the hand-off views.
