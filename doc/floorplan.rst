@@ -125,7 +125,7 @@ The side gaps and the pin strips were planned as partial blockages, half used by
 Power grid
 ----------
 
-The core supply enters at the six VDD and VSS pad pairs on the west, north and east sides and is spread by the pads' own supply rails around the ring. A ring of 10 um wide TopMetal1 and TopMetal2 lines, 6 um outside the core, is joined to the pads on the west, north and east sides. Inside the core, 6 um TopMetal1 columns at a 75.6 um pitch and 10 um TopMetal2 rows at a 100 um pitch carry the current to the Metal1 rails, each net on every other line. Over each SRAM, 2 um Metal5 rows at a 15 um pitch cross the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and are joined to the TopMetal1 columns above them. ``VDD!`` and ``VDDARRAY!`` both go to VDD.
+The core supply enters at the six VDD and VSS pad pairs on the west, north and east sides and is spread by the pads' own supply rails around the ring. A ring of 10 um wide TopMetal1 and TopMetal2 lines, 6 um outside the core, is joined to the pads on the west, north and east sides. Its VDD and VSS loops stand 5 um apart, the least space that the kit's recommended rule TM2.bR gives beside a line wider than 5 um over a parallel run of more than 50 um; ``make drc-tm2`` checks that rule on the final GDS. Inside the core, 6 um TopMetal1 columns at a 75.6 um pitch and 10 um TopMetal2 rows at a 100 um pitch carry the current to the Metal1 rails, each net on every other line. Over each SRAM, 2 um Metal5 rows at a 15 um pitch cross the macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and are joined to the TopMetal1 columns above them. ``VDD!`` and ``VDDARRAY!`` both go to VDD.
 
 Metal5 straps were first foreseen in the core grid as well. We keep them to the macro grids, because Metal5 is the top signal layer and carries the horizontal crossbar buses through the spine. The drop below shows that TopMetal1 and TopMetal2 are enough without them.
 
