@@ -65,3 +65,49 @@ Test (``fe8193a``, ``tb/feg_tb.sv``): the bench keeps the IRQ_ENABLE bits that i
    * - the same, with line 315 of ``rtl/feg_spi.sv`` set to ``irq <= 1'b1;``
      - all 14 bench runs (``+test=`` workload, probe, resets, stacks, comb, levelover, unsorted, twopage, spi, offsets, bands, text, shallow, overlap), seed 1
      - all 14 fail at 143 ns, in the first reset: ``irq is 1 with IRQ_ENABLE zero for 16 cycles of clk (rst_n 0)``
+
+Layout and sign-off of the new ring, standard outline
+-----------------------------------------------------
+
+The main checkout at ``56bdd5f`` (the design, flow and testbench of ``af1d2bb``), with ``build/`` linked to an empty folder at the start of the session. The stages up to the fill bound ran first, as ``make signoff`` runs them (``make place``, ``pnr-checks``, ``finish BACKEND_ECO=1``, ``views``, ``xcheck``, ``scan-shift``, ``layer-check``, ``fill-report``, ``fill-timing``), standard outline on cores 0 to 7 and compact outline on cores 7 to 14 side by side, 21 minutes each from synthesis. Then ``make signoff SIGNOFF_ARGS="--record -j 4"``, which found every stage up to date and made the sign-off call.
+
+.. list-table:: Standard outline, flow of 6bf930e, run 2026-12-25
+   :header-rows: 1
+
+   * - item
+     - layout of the flow of ``f3fb293`` (``9f49d69`` fresh clone)
+     - layout of the flow of ``6bf930e``
+   * - setup and hold after the ECO (flow's timer), func slow and fast
+     - +0.028 ns and +0.116 ns
+     - +0.028 ns and +0.105 ns
+   * - fill bound, func slow setup (``fill-timing``)
+     - +0.021 ns
+     - +0.021 ns, TNS 0 in all 12 scenes
+   * - sign-off main call
+     - SIGNOFF OPEN, 28 passed, open routing ('tool:' row) only; 150 minutes
+     - SIGNOFF OPEN feg_chip, 28 passed, open routing ('tool:' row) only, goals 4 of 4; about 96 minutes
+   * - power on the sign-off workload
+     - 114.08 mW
+     - 114.10 mW
+   * - sign-off setup and hold slack
+     - +0.027 ns and +0.116 ns
+     - +0.026 ns and +0.105 ns
+   * - static IR drop (worst rail)
+     - 6.2 mV (0.52%, VDD)
+     - 6.28 mV (0.52%)
+   * - LVS, DRC (main and density rules), gate-level bench, mutants
+     - 24 of 24, 3 of 3, 24 of 24, 26 of 30 and 17 of 20
+     - 24 of 24, 3 of 3, 24 of 24, 26 of 30 and 17 of 20
+   * - ``make em-check``
+     - pass
+     - pass (worst item a Metal1 cell pin at 0.615 of its limit)
+   * - ``make drc-tm2``
+     - not run (the check did not exist)
+     - pass, 0 markers
+
+``--record`` rewrote six figures of the ``feg_chip`` rows of ``signoff.csv``: cell area 2,299,530 um2 (was 2,307,610), hold slack 0.1049 ns (0.1163), power 114.10 mW (114.08), setup slack 0.0264 ns (0.0268), timed endpoints 97,507 (97,499) and wire length 7,512,260 um (7,518,280). ``make signoff`` then started the extra-rules call (``make drc-extra``), which was stopped at once, so that the compact outline's main call could run without it in memory. The kit's extra rules were not run on this layout.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of ``af1d2bb`` (the fixes and these records) with an empty home folder and ``build/`` linked to an empty folder, beside the standard outline's sign-off: every step passed in 18 minutes, with ``make test`` at 20 passed, 0 failed, 1 open (``overlap``) and the sign-off command's lock, design, bench, coverage and mutant checks passing (4 of the 30 and 3 of the 20 drawn mutants survive, the same survivors as before, mutant 111 among them).

@@ -22,20 +22,20 @@ feg_chip,bench_text_bank4_requests,34
 feg_chip,bench_text_bank5_requests,4
 feg_chip,bench_text_crossings_per_cycle,0.286
 feg_chip,bench_unsorted_slow_groups,2
-feg_chip,cell_area_um2,2.30761e+06
+feg_chip,cell_area_um2,2.29953e+06
 feg_chip,core_area_um2,5.44905e+06
 feg_chip,die_area_um2,9.8049e+06
 feg_chip,excepted_endpoints,1730
 feg_chip,exceptions,15
-feg_chip,hold_slack_ns,0.116283
+feg_chip,hold_slack_ns,0.104933
 feg_chip,max_delays_ns,48
 feg_chip,multicycles,-1
 feg_chip,period_ns,8.695
-feg_chip,power_mw,114.081
-feg_chip,setup_slack_ns,0.02681
+feg_chip,power_mw,114.1
+feg_chip,setup_slack_ns,0.026426
 feg_chip,synth_cells,89125
-feg_chip,timed_endpoints,97499
-feg_chip,wire_length_um,7.51828e+06
+feg_chip,timed_endpoints,97507
+feg_chip,wire_length_um,7.51226e+06
 feg_chip_compact,bench_bank0_requests,2277
 feg_chip_compact,bench_bank1_requests,2093
 feg_chip_compact,bench_bank2_requests,1849
