@@ -107,6 +107,47 @@ The main checkout at ``56bdd5f`` (the design, flow and testbench of ``af1d2bb``)
 
 ``--record`` rewrote six figures of the ``feg_chip`` rows of ``signoff.csv``: cell area 2,299,530 um2 (was 2,307,610), hold slack 0.1049 ns (0.1163), power 114.10 mW (114.08), setup slack 0.0264 ns (0.0268), timed endpoints 97,507 (97,499) and wire length 7,512,260 um (7,518,280). ``make signoff`` then started the extra-rules call (``make drc-extra``), which was stopped at once, so that the compact outline's main call could run without it in memory. The kit's extra rules were not run on this layout.
 
+Sign-off of the new ring, compact outline
+-----------------------------------------
+
+Right after the standard outline's main call and grid check, in the same checkout and build: ``make signoff OUTLINE=compact BACKEND_CPUS=7-14 SIGNOFF_ARGS="--record -j 4"``, which found every stage up to date (the core set is that of the compact build above) and made the sign-off call.
+
+.. list-table:: Compact outline, flow of 6bf930e, run 2026-12-25
+   :header-rows: 1
+
+   * - item
+     - layout of the flow of ``f3fb293`` (``8e4c2bc`` fresh clone)
+     - layout of the flow of ``6bf930e``
+   * - setup and hold after the ECO (flow's timer), func slow and fast
+     - +0.118 ns and +0.101 ns
+     - +0.107 ns and +0.081 ns
+   * - fill bound, func slow setup (``fill-timing``)
+     - +0.117 ns
+     - +0.110 ns, TNS 0 in all 12 scenes
+   * - sign-off main call
+     - SIGNOFF OPEN, 28 passed, open routing ('tool:' row) only, goals 5 of 5
+     - SIGNOFF OPEN feg_chip_compact, 28 passed, open routing ('tool:' row) only, goals 5 of 5; about 80 minutes
+   * - power on the sign-off workload
+     - 111.18 mW
+     - 111.17 mW
+   * - sign-off setup and hold slack
+     - +0.116 ns and +0.101 ns
+     - +0.107 ns and +0.081 ns
+   * - static IR drop (worst rail)
+     - 5.80 mV (0.48%)
+     - 5.98 mV (0.50%)
+   * - LVS, DRC (main and density rules), gate-level bench, mutants
+     - 24 of 24, 3 of 3, 24 of 24, 26 of 30 and 17 of 20
+     - 24 of 24, 3 of 3, 24 of 24, 26 of 30 and 17 of 20
+   * - ``make em-check``
+     - pass
+     - pass (77 s; worst item a Metal1 cell pin at 0.653 of its limit)
+   * - ``make drc-tm2``
+     - not run (the check did not exist)
+     - pass, 0 markers
+
+``--record`` rewrote six figures of the ``feg_chip_compact`` rows of ``signoff.csv``: cell area 2,271,180 um2 (was 2,280,810), hold slack 0.0805 ns (0.1007), power 111.17 mW (111.18), setup slack 0.1066 ns (0.1161), timed endpoints 97,043 (97,045) and wire length 7,011,220 um (7,018,940). Its extra-rules call was stopped when it had just started, as the standard outline's was. The kit's extra rules were not run on either new layout this session, and neither ``make signoff`` ran to its end.
+
 Continuous integration
 ----------------------
 

@@ -59,17 +59,17 @@ feg_chip_compact,bench_text_bank4_requests,34
 feg_chip_compact,bench_text_bank5_requests,4
 feg_chip_compact,bench_text_crossings_per_cycle,0.286
 feg_chip_compact,bench_unsorted_slow_groups,2
-feg_chip_compact,cell_area_um2,2.28081e+06
+feg_chip_compact,cell_area_um2,2.27118e+06
 feg_chip_compact,core_area_um2,4.53417e+06
 feg_chip_compact,die_area_um2,8.625e+06
 feg_chip_compact,excepted_endpoints,1700
 feg_chip_compact,exceptions,15
-feg_chip_compact,hold_slack_ns,0.100742
+feg_chip_compact,hold_slack_ns,0.080524
 feg_chip_compact,max_delays_ns,48
 feg_chip_compact,multicycles,-1
 feg_chip_compact,period_ns,8.695
-feg_chip_compact,power_mw,111.178
-feg_chip_compact,setup_slack_ns,0.116069
+feg_chip_compact,power_mw,111.174
+feg_chip_compact,setup_slack_ns,0.106644
 feg_chip_compact,synth_cells,89125
-feg_chip_compact,timed_endpoints,97045
-feg_chip_compact,wire_length_um,7.01894e+06
+feg_chip_compact,timed_endpoints,97043
+feg_chip_compact,wire_length_um,7.01122e+06
