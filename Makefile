@@ -217,6 +217,7 @@ signoff: place
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
 	$(MAKE) layer-check
 	$(MAKE) fill-report
+	$(MAKE) drc-tm2
 	$(MAKE) -f tools/backend.mk fill-timing
 	signoff run $(OUTLINE_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) em-check EM_IR=$(SIGNOFF_OUT)/ir || status=1; \
