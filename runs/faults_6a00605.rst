@@ -69,7 +69,7 @@ Test (``fe8193a``, ``tb/feg_tb.sv``): the bench keeps the IRQ_ENABLE bits that i
 Layout and sign-off of the new ring, standard outline
 -----------------------------------------------------
 
-The main checkout at ``56bdd5f`` (the design, flow and testbench of ``af1d2bb``), with ``build/`` linked to an empty folder at the start of the session. The stages up to the fill bound ran first, as ``make signoff`` runs them (``make place``, ``pnr-checks``, ``finish BACKEND_ECO=1``, ``views``, ``xcheck``, ``scan-shift``, ``layer-check``, ``fill-report``, ``fill-timing``), standard outline on cores 0 to 7 and compact outline on cores 7 to 14 side by side, 21 minutes each from synthesis. Then ``make signoff SIGNOFF_ARGS="--record -j 4"``, which found every stage up to date and made the sign-off call.
+The main checkout at ``56bdd5f`` (the design, flow and testbench of ``af1d2bb``), with ``build/`` linked to an empty folder at the start of the session. The stages up to the fill bound ran first, as ``make signoff`` runs them (``make place``, ``pnr-checks``, ``finish BACKEND_ECO=1``, ``views``, ``xcheck``, ``scan-shift``, ``layer-check``, ``fill-report``, ``fill-timing``), standard outline on cores 0 to 7 and compact outline on cores 7 to 14 side by side, 21 minutes each from synthesis. ``make drc-tm2`` ran on each final GDS by hand; ``make signoff`` runs it since ``f590424``. Then ``make signoff SIGNOFF_ARGS="--record -j 4"``, which found every stage up to date and made the sign-off call.
 
 .. list-table:: Standard outline, flow of 6bf930e, run 2026-12-25
    :header-rows: 1
@@ -104,6 +104,18 @@ The main checkout at ``56bdd5f`` (the design, flow and testbench of ``af1d2bb``)
    * - ``make drc-tm2``
      - not run (the check did not exist)
      - pass, 0 markers
+
+The main call's verdict, from its console output::
+
+   PASS lock 3 of 3, design 14 of 14, size 2 of 2, structure 6 of 6, antenna 1 of 1, crossings 9 of 9
+   PASS equiv 6 of 6, parasitics 3 of 3, electrical 19 of 19, corners 12 of 12, slack 36 of 36
+   PASS placement 3 of 3, grid 11 of 11, bench 18 of 18, exceptions 3 of 3, constrained 19 of 19
+   PASS clocks 16 of 16, sdc 23 of 23, coverage 3 of 3, rtl 6 of 6, drc 3 of 3, power 6 of 6
+   PASS macros 15 of 15, ir 2 of 2, gatesim 24 of 24, lvs 24 of 24, mutants 2 of 2, goals 4 of 4
+   OPEN routing 5 of 6 (fail top_layer: 40 nets above Metal5: clk on TopMetal2 at 1726.000 2737.000 um, ...)
+   SIGNOFF OPEN feg_chip (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Its output folder (``build/signoff/feg_chip``) was later emptied by an unintended second call of the command on the same folder, started by a dry run of ``make signoff`` (make runs a recipe line that calls make even in a dry run, and the sign-off line does) and stopped after 20 minutes with no verdict. The figures above were read from the first call's report before that, and the verdict from its console output.
 
 ``--record`` rewrote six figures of the ``feg_chip`` rows of ``signoff.csv``: cell area 2,299,530 um2 (was 2,307,610), hold slack 0.1049 ns (0.1163), power 114.10 mW (114.08), setup slack 0.0264 ns (0.0268), timed endpoints 97,507 (97,499) and wire length 7,512,260 um (7,518,280). ``make signoff`` then started the extra-rules call (``make drc-extra``), which was stopped at once, so that the compact outline's main call could run without it in memory. The kit's extra rules were not run on this layout.
 
@@ -145,6 +157,16 @@ Right after the standard outline's main call and grid check, in the same checkou
    * - ``make drc-tm2``
      - not run (the check did not exist)
      - pass, 0 markers
+
+The main call's verdict, from its console output::
+
+   PASS lock 2 of 2, design 14 of 14, size 2 of 2, structure 6 of 6, crossings 9 of 9, placement 3 of 3
+   PASS equiv 6 of 6, antenna 1 of 1, bench 18 of 18, grid 11 of 11, parasitics 3 of 3, electrical 19 of 19
+   PASS slack 36 of 36, corners 12 of 12, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16, sdc 23 of 23
+   PASS power 6 of 6, coverage 3 of 3, drc 3 of 3, rtl 6 of 6, ir 2 of 2, macros 15 of 15
+   PASS gatesim 24 of 24, lvs 24 of 24, mutants 2 of 2, goals 5 of 5
+   OPEN routing 5 of 6 (fail top_layer: 40 nets above Metal5: clk on TopMetal2 at 1726.000 2395.000 um, ...)
+   SIGNOFF OPEN feg_chip_compact (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
 ``--record`` rewrote six figures of the ``feg_chip_compact`` rows of ``signoff.csv``: cell area 2,271,180 um2 (was 2,280,810), hold slack 0.0805 ns (0.1007), power 111.17 mW (111.18), setup slack 0.1066 ns (0.1161), timed endpoints 97,043 (97,045) and wire length 7,011,220 um (7,018,940). Its extra-rules call was stopped when it had just started, as the standard outline's was. The kit's extra rules were not run on either new layout this session, and neither ``make signoff`` ran to its end.
 
