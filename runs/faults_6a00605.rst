@@ -173,4 +173,4 @@ The main call's verdict, from its console output::
 Continuous integration
 ----------------------
 
-``.ci/run`` on a fresh clone of ``af1d2bb`` (the fixes and these records) with an empty home folder and ``build/`` linked to an empty folder, beside the standard outline's sign-off: every step passed in 18 minutes, with ``make test`` at 20 passed, 0 failed, 1 open (``overlap``) and the sign-off command's lock, design, bench, coverage and mutant checks passing (4 of the 30 and 3 of the 20 drawn mutants survive, the same survivors as before, mutant 111 among them).
+``.ci/run`` on a fresh clone of ``af1d2bb`` (the fixes and these records) with an empty home folder and ``build/`` linked to an empty folder, beside the standard outline's sign-off: every step passed in 18 minutes, with ``make test`` at 20 passed, 0 failed, 1 open (``overlap``) and the sign-off command's lock, design, bench, coverage and mutant checks passing (4 of the 30 and 3 of the 20 drawn mutants survive, the same survivors as before, mutant 111 among them). The same on a fresh clone of ``feb6e9a`` (the sign-off records above and ``make drc-tm2`` in ``make signoff``): every step passed in 17 minutes.
